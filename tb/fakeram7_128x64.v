@@ -10,12 +10,13 @@ module fakeram7_128x64 (
 
   reg [63:0] mem [0:127];
 
-  // A write leaves the read port holding its last value
+  // A write leaves the read port holding its last value, and is reported to the bench
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= wd_in;
-      else
+        rop_bench_pkg::note_bank_write();
+      end else
         rd_out <= mem[addr_in];
     end
   end
