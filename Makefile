@@ -15,8 +15,8 @@ TOP_SYNTH    = build/rop_top/results/asap7/rop_top/base/1_synth.v
 ci: ci-rtl ci-flow ci-early
 
 ci-rtl:
-	$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_slice_rtl
-	$(SIGNOFF) run signoff/rop_top.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_top_rtl
+	$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_rtl
+	$(SIGNOFF) run signoff/rop_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_rtl
 
 ci-flow:
 	$(SLICE_MAKE) ci-place

@@ -1,0 +1,65 @@
+# CLOCK
+
+if {![info exists slice_period]} {
+  set slice_period 943
+}
+create_clock -name clk -period $slice_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# PORT ELECTRICALS
+
+set_load 5 [all_outputs]
+
+if {![info exists slice_drivers] || $slice_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# ON-CHIP VARIATION
+
+if {![info exists slice_derates] || $slice_derates} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+
+  # The banks have a typical view only, so they carry twice the margin
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+}
+
+# LINK AND RESOLVE PORTS
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {![info exists slice_port_delay]} {
+  set slice_port_delay 400
+}
+set link_inputs [get_ports {q_valid q_data[*] r_ready rst_n}]
+set_input_delay {*}$outside -max $slice_port_delay $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+
+set link_outputs [get_ports {q_credit r_valid r_data[*]}]
+set_output_delay {*}$outside -max $slice_port_delay $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# The top's slice clock gate sits at the clock root, so it samples busy a
+# whole insertion delay earlier than the registers at the channel mouth.
+if {![info exists slice_busy_delay]} {
+  set slice_busy_delay 600
+}
+set_output_delay {*}$outside -max $slice_busy_delay [get_ports busy]
+set_output_delay {*}$outside -min 0 [get_ports busy]
+
+# TEST PORTS
+
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $slice_port_delay $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $slice_port_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,90 @@
+# Make targets of the rop_slice partition: make -f flow/rop_slice.mk TARGET
+
+SLICE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_BUILD   := $(SLICE_ROOT)/build/rop_slice
+SLICE_VARIANT ?= base
+SLICE_RESULTS  = $(SLICE_BUILD)/results/asap7/rop_slice/$(SLICE_VARIANT)
+SLICE_LOGS     = $(SLICE_BUILD)/logs/asap7/rop_slice/$(SLICE_VARIANT)
+SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
+SLICE_CORES   ?= 6
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_ROOT)/flow/rop_slice/config.mk \
+  WORK_HOME=$(SLICE_BUILD) FLOW_VARIANT=$(SLICE_VARIANT) \
+  NUM_CORES=$(SLICE_CORES) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+  MAKE_TRACKS=$(SLICE_ROOT)/flow/common/make_tracks.tcl
+
+# An own script in the flow's environment: $(call slice_run,SCRIPT,LOG)
+slice_run = $(SLICE_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place ci-place abstract views image check-place check-floorplan redo-floorplan redo-place clean-slice
+
+synth:
+	$(SLICE_ORFS) synth
+
+floorplan: synth
+	$(SLICE_ORFS) floorplan
+
+place: floorplan
+	$(SLICE_ORFS) place
+
+# Abstract for the top, from the floorplan with its pins and power straps
+abstract: floorplan
+	mkdir -p $(SLICE_ABSTRACT)
+	ABSTRACT_ODB=$(SLICE_RESULTS)/2_floorplan.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_abstract.tcl,abstract_lef)
+
+# Timing views of the placed slice, one corner a session
+views: place
+	mkdir -p $(SLICE_ABSTRACT)
+	VIEW_CORNER=slow VIEW_SUFFIX=ss VIEW_ODB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	  VIEW_SDC=$(SLICE_ROOT)/constraints/rop_slice_views.sdc \
+	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_views.tcl,views_ss)
+	VIEW_CORNER=fast VIEW_SUFFIX=ff VIEW_ODB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	  VIEW_SDC=$(SLICE_ROOT)/constraints/rop_slice_views.sdc \
+	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_views.tcl,views_ff)
+
+# Constraints, macros, placement and supplies of the placed slice, in the
+# flow's own constraints and in both sign-off modes
+check-place:
+	for sdc in rop_slice rop_slice_func rop_slice_shift; do \
+	  CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_SDC=$(SLICE_ROOT)/constraints/$$sdc.sdc \
+	  CHECK_GATED_UNTIMED=$$(test $$sdc = rop_slice_shift && echo 1 || echo 0) \
+	    $(call slice_run,$(SLICE_ROOT)/flow/common/check_place.tcl,check_place_$$sdc) || exit 1; \
+	  $(SLICE_ROOT)/flow/common/check_sdc_log.sh $(SLICE_LOGS)/check_place_$$sdc.log || exit 1; \
+	done
+
+# Picture of the placed slice for the run records
+image: place
+	mkdir -p $(SLICE_BUILD)/images
+	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_DEF=$(SLICE_BUILD)/images/rop_slice_$(SLICE_VARIANT).def \
+	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_def.tcl,image_def)
+	lefs="$$($(SLICE_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	klayout -zz -r $(SLICE_ROOT)/flow/common/layout_image.py -rd lefs="$$lefs" \
+	  -rd input_def=$(SLICE_BUILD)/images/rop_slice_$(SLICE_VARIANT).def \
+	  -rd output_png=$(SLICE_BUILD)/images/rop_slice_$(SLICE_VARIANT).png -rd width=900 -rd height=620
+
+check-floorplan:
+	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_START_ODB=$(SLICE_RESULTS)/2_floorplan.odb \
+	  $(call slice_run,$(SLICE_ROOT)/scripts/check_floorplan.tcl,check_floorplan)
+
+# CI: synthesis to detailed placement from nothing, then the checks
+ci-place:
+	rm -rf $(SLICE_BUILD)/*/asap7/rop_slice/ci
+	$(MAKE) -f $(SLICE_ROOT)/flow/rop_slice.mk SLICE_VARIANT=ci SKIP_REPORT_METRICS=1 place
+	$(MAKE) -f $(SLICE_ROOT)/flow/rop_slice.mk SLICE_VARIANT=ci check-place check-floorplan
+
+# The flow tracks files, not settings or hook scripts: after changing one,
+# restart from its stage, for example make -f flow/rop_slice.mk redo-floorplan place
+redo-floorplan: redo-place
+	$(SLICE_ORFS) clean_floorplan
+
+redo-place:
+	$(SLICE_ORFS) clean_place
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)/*/asap7/rop_slice/$(SLICE_VARIANT)

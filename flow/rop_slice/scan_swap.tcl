@@ -1,0 +1,2 @@
+source $::env(COMMON_FLOW)/scan.tcl
+scan_swap_flops scan_en
