@@ -677,7 +677,14 @@ Timing budgets
 One constraint set serves the slice in all eight places. Its first budget
 is set from the top's floorplan, from the route between each port's end in
 the strip and the farthest slice (``u_slice5`` and ``u_slice6``, through
-channel 12) and from the insertion delay of the slice gate. After flat
+channel 12) and from the insertion delay of the slice gate. The farthest context is an
+upper-row slice, about 125 um of route from its mouth register. With about
+70 ps of clock-to-output, 80 ps of wire with one repeater and 50 ps for skew,
+the top needs about 200 ps, and we give it 400 ps, which leaves the slice
+515 ps. ``busy`` ends at the slice gate beside the clock root, which sees the
+clock about 300 ps earlier than the slice's registers, over up to 300 um of
+wire, so it gets 600 ps. In shift mode every port gets 2.5 ns, the top's
+2.0 ns pin budget and 0.5 ns of route. After flat
 timing with extracted parasitics at SS and FF, we rebudget once and record
 both budgets with the instance that set each port.
 
@@ -692,33 +699,33 @@ both budgets with the instance that set each port.
    * - ``q_valid``, ``q_data``
      - in
      - link stage
-     -
-     -
+     - input 0.40 ns max, 0 min
+     - upper-row route, about 125 um from the mouth register
    * - ``q_credit``
      - out
      - distributor credit count
-     -
-     -
+     - output 0.40 ns max, 0 min
+     - upper-row route to the link stage
    * - ``r_valid``, ``r_data``
      - out
      - receive FIFO
-     -
-     -
+     - output 0.40 ns max, 0 min
+     - upper-row route to the receive FIFO
    * - ``r_ready``
      - in
      - receive FIFO
-     -
-     -
+     - input 0.40 ns max, 0 min
+     - upper-row route from the receive FIFO
    * - ``busy``
      - out
      - slice gate enable
-     -
-     -
+     - output 0.60 ns max, 0 min
+     - gate at the root, about 300 um away and one insertion delay early
    * - ``rst_n``
      - in
      - link-stage reset register
-     -
-     -
+     - input 0.40 ns max, 0 min
+     - upper-row route from the link stage
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -773,7 +780,9 @@ requirements accept 1 to 3.
        port cannot feed
 
 The estimate for two lanes is 26,000 cells a slice and 13,000 at the top.
-The count of the first synthesis will be entered beside it.
+The first synthesis gave more at both levels, and we take its counts as the
+planned size. The four blenders of a slice alone come to about 16,000 cells,
+and the register ring holds two full copies of the 744 register bits.
 
 .. list-table::
    :header-rows: 1
@@ -783,13 +792,13 @@ The count of the first synthesis will be entered beside it.
      - First synthesis, cells
    * - ``rop_slice``
      - 26,000
-     -
+     - 32,195
    * - ``rop_top`` without slices
      - 13,000
-     -
+     - 20,261
    * - Unit
      - 221,000
-     -
+     - 277,821
 
 Protocol models
 ---------------
