@@ -7,12 +7,12 @@ SLICE_MAKE = $(MAKE) --no-print-directory -f flow/rop_slice.mk SLICE_CORES=$(NUM
 TOP_MAKE   = $(MAKE) --no-print-directory -f flow/rop_top.mk NUM_CORES=$(NUM_CORES)
 
 SLICE_PLACED = build/rop_slice/results/asap7/rop_slice/ci/3_place.odb
-TOP_SYNTH    = build/rop_top/results/asap7/rop_top/base/1_synth.v
+TOP_SYNTH    = build/rop_top/results/asap7/rop_top/base/1_2_yosys.v
 
 .PHONY: ci ci-rtl ci-flow ci-early bench model slice top signoff views clean
 
 # CONTINUOUS INTEGRATION
-ci: ci-rtl ci-flow ci-early
+ci: ci-flow ci-rtl ci-early
 
 ci-rtl:
 	$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_rtl
@@ -20,6 +20,7 @@ ci-rtl:
 
 ci-flow:
 	$(SLICE_MAKE) ci-place
+	$(SLICE_MAKE) SLICE_VARIANT=ci abstract views
 
 ci-early: ci-flow
 	$(TOP_MAKE) synth

@@ -86,7 +86,7 @@
  },
  "spec": "doc/spec.rst",
  "model": "model/rop_model.sv",
- "macros": ["fakeram7_128x64"],
+ "macros": ["fakeram7_128x64", "rop_slice"],
  "platform": "asap7",
  "flow": {
   "config": "flow/rop_top/config.mk",

@@ -1,0 +1,86 @@
+# Make targets of the rop_top level: make -f flow/rop_top.mk TARGET
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 6
+
+TOP_CONFIG   := $(PROJECT_DIR)/flow/rop_top/config.mk
+TOP_WORK     ?= $(PROJECT_DIR)/build/rop_top
+TOP_VARIANT  ?= base
+TOP_RESULTS   = $(TOP_WORK)/results/asap7/rop_top/$(TOP_VARIANT)
+TOP_LOGS      = $(TOP_WORK)/logs/asap7/rop_top/$(TOP_VARIANT)
+TOP_RTL      ?= $(PROJECT_DIR)/rtl/top
+SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/rop_slice/abstract
+
+# Both levels share the track grid, on which mirrored slices keep their pins on track
+TOP_TRACKS ?= $(PROJECT_DIR)/flow/common/make_tracks.tcl
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+  TOP_RTL=$(TOP_RTL) \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+  NUM_CORES=$(NUM_CORES) \
+  MAKE_TRACKS=$(TOP_TRACKS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# An own script in the flow's environment: $(call top_run,SCRIPT,LOG)
+top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place check-place check-floorplan image clean-top
+
+# Port stub of the slice, read only while its Liberty views are missing
+$(TOP_WORK)/rop_slice_stub.v: $(SLICE_ABSTRACT)/rop_slice.lef $(PROJECT_DIR)/flow/rop_top/slice_stub.tcl
+	mkdir -p $(TOP_WORK)
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  SLICE_LEF=$(SLICE_ABSTRACT)/rop_slice.lef SLICE_STUB=$@ \
+	  openroad -no_init -exit -threads 1 -log $(TOP_WORK)/rop_slice_stub.log \
+	  $(PROJECT_DIR)/flow/rop_top/slice_stub.tcl
+	test -s $@
+
+ifeq ($(wildcard $(SLICE_ABSTRACT)/rop_slice_ss.lib),)
+synth: $(TOP_WORK)/rop_slice_stub.v
+endif
+
+# Sign-off and CI read the netlist as 1_synth.v
+synth:
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) synth-report
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+floorplan: synth
+	$(TOP_ORFS) floorplan
+
+place: floorplan
+	$(TOP_ORFS) place
+
+# Constraints, macros, placement and supplies of the placed top, in the flow's own constraints
+# and in the functional mode
+check-place:
+	for sdc in rop_top rop_top_func; do \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(PROJECT_DIR)/constraints/$$sdc.sdc CHECK_GATED_UNTIMED=0 \
+	    $(call top_run,$(PROJECT_DIR)/flow/common/check_place.tcl,check_place_$$sdc) || exit 1; \
+	  $(PROJECT_DIR)/flow/common/check_sdc_log.sh $(TOP_LOGS)/check_place_$$sdc.log || exit 1; \
+	done
+
+# Slices, channels, keep-outs, pin sides, routing layers, chains and clock gates of the placed top
+check-floorplan:
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+	  $(call top_run,$(PROJECT_DIR)/scripts/check_top_floorplan.tcl,check_top_floorplan)
+
+# Picture of the placed top for the run records
+image:
+	mkdir -p $(TOP_WORK)/images
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_DEF=$(TOP_WORK)/images/rop_top_$(TOP_VARIANT).def \
+	  $(call top_run,$(PROJECT_DIR)/flow/common/write_def.tcl,image_def)
+	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	klayout -zz -r $(PROJECT_DIR)/flow/common/layout_image.py -rd lefs="$$lefs" \
+	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd input_def=$(TOP_WORK)/images/rop_top_$(TOP_VARIANT).def \
+	  -rd output_png=$(TOP_WORK)/images/rop_top_$(TOP_VARIANT).png -rd width=1000 -rd height=420
+
+clean-top:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/images

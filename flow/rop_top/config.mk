@@ -1,0 +1,94 @@
+export DESIGN_NAME     = rop_top
+export DESIGN_NICKNAME = rop_top
+export PLATFORM        = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW    = $(PROJECT_DIR)/flow/rop_top
+export COMMON_FLOW = $(PROJECT_DIR)/flow/common
+
+# SOURCES
+
+TOP_RTL ?= $(PROJECT_DIR)/rtl/top
+export VERILOG_FILES = $(sort $(wildcard $(TOP_RTL)/*.v)) \
+                       $(PROJECT_DIR)/rtl/common/rop_clock_gate.v \
+                       $(PROJECT_DIR)/rtl/common/rop_reset_sync.v \
+                       $(PROJECT_DIR)/rtl/common/rop_sync.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rop_top.sdc
+export TOP_SDC  = $(SDC_FILE)
+
+# SLICE ABSTRACT
+
+# The LEF comes from the slice floorplan and the Liberty views after its placement. Until the
+# views exist the slice is read as a port stub and its pins carry no timing.
+SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/rop_slice/abstract
+export SLICE_LEF     = $(SLICE_ABSTRACT)/rop_slice.lef
+export SLICE_SS_LIB  = $(SLICE_ABSTRACT)/rop_slice_ss.lib
+export SLICE_FF_LIB  = $(SLICE_ABSTRACT)/rop_slice_ff.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+ifneq ($(wildcard $(SLICE_SS_LIB)),)
+export ADDITIONAL_LIBS = $(SLICE_SS_LIB)
+else
+export VERILOG_FILES += $(WORK_HOME)/rop_slice_stub.v
+endif
+
+# CORNERS
+
+# LVT gives the flops and the clock buffers, SLVT is held below a third of the cells
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(ADDITIONAL_LIBS),$(SLICE_FF_LIB))
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# SYNTHESIS
+
+# Modules keep their names, so that the floorplan can place them by instance
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export REMOVE_ABC_BUFFERS      = 1
+
+# FLOORPLAN
+
+# Two rows of four slices above the strip of top logic, with three channels between the columns
+# and the gap between the rows, inside a core margin of four rows. The width keeps one step of
+# the slices' track grid (0.144 um, the common multiple of the M3 and M5 pitches) for placement
+# on track.
+export CHANNEL_WIDTH = 11.88
+export STRIP_HEIGHT  = 37.8
+export CORE_MARGIN   = 1.08
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(SLICE_LEF) 2>/dev/null)
+DIE_SIZE   := $(shell awk -v w=$(word 1,$(SLICE_SIZE)) -v h=$(word 2,$(SLICE_SIZE)) \
+                'BEGIN { printf "%.3f %.3f", 2 * $(CORE_MARGIN) + 4 * w + 3 * $(CHANNEL_WIDTH) + 0.144, \
+                                             2 * $(CORE_MARGIN) + $(STRIP_HEIGHT) + 2 * h + $(CHANNEL_WIDTH) }')
+export DIE_AREA  = 0 0 $(DIE_SIZE)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+                   $(shell awk 'BEGIN { printf "%.3f %.3f", $(word 1,$(DIE_SIZE)) - $(CORE_MARGIN), $(word 2,$(DIE_SIZE)) - $(CORE_MARGIN) }')
+
+export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(TOP_FLOW)/pdn_blockages.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+# The routability estimate spreads every net over its bounding box, so the nets of the upper row
+# show as overflow over the lower slices, which they never cross. Congestion is judged at global
+# route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_report.tcl
+# Repair after detailed placement keeps 25 ps for the clock tree and the routed parasitics
+export PLACE_SETUP_MARGIN     = 25
+export SKIP_REPORT_METRICS   ?= 0

@@ -1,0 +1,37 @@
+# SUPPLY NETS
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+
+# The strip and the channels carry the slice's own rail grid: M1 and M2 rails, M5 and M6 straps.
+# M7 straps run over the whole die and reach the slices' M6 supply pins. The M8 and M9 mesh
+# above them takes the bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen puts V6 cuts 34 nm apart, the deck wants 45, and V8 arrays otherwise break the GDS
+# wire check. Both connections take an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICE GRIDS
+
+# A slice's supply pins are its M6 straps. The core grid's M7 straps cross them, so the slices
+# need only the connection.
+define_pdn_grid -name slices -macro -cells rop_slice -voltage_domains CORE \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
