@@ -1,0 +1,112 @@
+Velar-ROP runs
+==============
+
+One row for each run that decided something, failed ones too. Timing is at
+SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM view, the
+uncertainty, scan flops and clock gates, on placement parasitics and ideal
+clocks, since no clock tree is built yet. Hold is at FF on ideal clocks. The
+SRAM rests on its typical-only view, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - rop_slice synth 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,442 um2, 32,195 cells
+   * - rop_slice place 1
+     - failed in detailed placement (DPL-0033)
+     - -13.8 ps, not legal
+     - -60 ps
+     -
+     - 0.10
+     -
+     - 55%
+   * - rop_slice place 2
+     - detailed placement and repair
+     - +3.5 ps
+     - 0
+     - not measured
+     - 0.10
+     - not routed
+     - 54.6%
+   * - rop_slice place 3
+     - detailed placement and repair
+     - +25.4 ps
+     - 0
+     - +3.9 ps
+     - 0.10
+     - not routed
+     - 5,665 um2, 53.7%
+   * - rop_slice place 4 (M5 tracks at 0.021 um)
+     - detailed placement and repair
+     - +25.0 ps
+     - 0
+     - +2.0 ps
+     -
+     - not routed
+     - 53.7%
+   * - rop_top synth 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,261 cells
+   * - rop_top floorplan 1
+     - failed at macro placement (MPL-0005)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rop_top place 1
+     - failed in global placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rop_top place 2
+     - failed in detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rop_top place 3 (stand-in slice view)
+     - detailed placement
+     - +5.4 ps
+     - 0
+     - +13.5 ps
+     -
+     - not routed
+     -
+   * - rop_top place 4 (slice views of place 4)
+     - detailed placement
+     - +29.6 ps
+     - 0
+     - +14.0 ps
+     -
+     - not routed
+     - die 553.968 x 222.480 um, 20,253 top cells
+
+Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
+of 0.021 um at both levels, which the mirrored top columns need (rop_top
+floorplan 1). Its figures are from the flow's own reports after repair.

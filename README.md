@@ -18,20 +18,21 @@ at the east end of the south edge.
 ## Status
 
 The design is **not signed off**. The RTL of both levels, the testbench and
-reference model, the protocol models and the slice flow through placement
-are in place. Clock trees, routing, GDS, the whole sign-off run of each level
+reference model, the protocol models and the flows of both levels through
+placement are in place. Clock trees, routing, GDS, the whole sign-off run of each level
 and flat timing are not done yet. What is open is listed under "Open" below
 and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, placed at SS with 5% OCV | 0.943 ns | WNS +25.0 ps, TNS 0 | rop_slice place 4 |
-| Core clock, top, placed at SS | 0.943 ns | not yet placed with the slice views | |
+| Core clock, top, placed at SS on the slice views | 0.943 ns | WNS +29.6 ps, TNS 0 | rop_top place 4 |
 | Sustained throughput | at least 12 samples a cycle | 14.78 | bench `workload`, sign-off bench check |
 | Write-out of a 32-bit tile | at most 320 cycles | 303 | bench `workload` |
 | Latency, acceptance to bank write | at most 12 cycles | 12 | bench `latency` |
 | Slice cells at first synthesis | estimate 26,000, limit 52,000 | 32,195 | rop_slice synth 1 |
-| Top cells at first synthesis | estimate 13,000, limit 26,000 | 20,261 | rop_top synth 1 |
+| Top cells at first synthesis | estimate 13,000, limit 26,000 | 20,261 (20,253 now) | rop_top synth 1 |
+| Channels between slices | at most 12 um | 11.790 and 11.826 um, row gap 11.880 um | rop_top place 4 |
 | Slice utilization at start | 54% | 54.0% (53.7% placed) | rop_slice place 4 |
 | SLVT share, slice | at most 32% | 13.4% placed | rop_slice place 4 |
 | Line and branch coverage | 90% | passes at both levels | sign-off coverage check |
@@ -41,8 +42,8 @@ and in `signoff/pending`.
 | Idle power | under 15% of sustained | not measured | |
 | Hold at FF | 0 | not measured (no clock tree) | |
 
-Figures come from the runs named in `runs/`, made on the commit that adds
-this table's row. Figures on the SRAM rest on its typical-only view and are
+Figures come from the runs named in `runs/`, made on commit 2c6af1b and the
+commits before it that added their rows. Figures on the SRAM rest on its typical-only view and are
 estimates.
 
 ## Tools
