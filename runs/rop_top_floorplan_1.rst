@@ -58,7 +58,7 @@ were fixed on the way:
      - 8 of 8
    * - Channels 01, 12, 23 (both rows)
      - not reached
-     - 11.862 um each
+     - 11.826, 11.790 and 11.826 um
    * - Gap between the rows
      - not reached
      - 11.880 um
@@ -66,5 +66,6 @@ were fixed on the way:
      - 11 min 26 s
      - about 1.5 min
 
-The die is 545.760 x 222.480 um for the slice of 126.954 x 85.320 um. Both
-sizes derive from the slice's LEF in ``flow/rop_top/config.mk``.
+The figures after the fix are those of placement 4, on the slice's views of
+02:27. The die is 553.968 x 222.480 um for the slice of 129.006 x 85.320 um,
+and ``flow/rop_top/config.mk`` derives it from the slice's LEF.

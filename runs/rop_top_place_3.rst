@@ -40,7 +40,7 @@ handshake registers can move towards the centre.
      - After (placement 4)
    * - Farthest slice gate from the clock pin
      - 75.6 um
-     - under 12 um (check passes)
+     - 13.2 um (check passes)
    * - Centre and ring regions, density in global placement
      - 71% and 59%
      - 45% and 43%

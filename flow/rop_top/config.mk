@@ -14,6 +14,7 @@ export VERILOG_FILES = $(sort $(wildcard $(TOP_RTL)/*.v)) \
                        $(PROJECT_DIR)/rtl/common/rop_reset_sync.v \
                        $(PROJECT_DIR)/rtl/common/rop_sync.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rop_top.sdc
+# Read again after the clock tree, when the flow no longer sets SDC_FILE
 export TOP_SDC  = $(SDC_FILE)
 
 # SLICE ABSTRACT

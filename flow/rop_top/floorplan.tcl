@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x1 [expr {[$core xMin] / double($dbu)}]
@@ -22,7 +21,6 @@ if {[dict size $slices] != 8} {
   error "expected eight rop_slice instances, found [dict size $slices]"
 }
 set master [[dict get $slices u_slice0] getMaster]
-set slice_width [expr {[$master getWidth] / double($dbu)}]
 set slice_height [expr {[$master getHeight] / double($dbu)}]
 
 # place_macro puts the pins on the tracks of their layers. Along x its legal positions repeat at
@@ -86,9 +84,6 @@ foreach row {0 1} {
 }
 
 # Channel mouths, where the upper row's buses enter the strip
-set lower_y1 $strip_top
-set lower_y2 [expr {$strip_top + $slice_height}]
-set upper_y1 [expr {$lower_y2 + $channel}]
 set mouth {}
 foreach channel_name {01 12 23} left {0 1 2} {
   dict set mouth $channel_name [expr {([dict get $slice_x2 $left] + [dict get $slice_x1 [expr {$left + 1}]]) / 2}]
