@@ -61,7 +61,10 @@ machine, and rumur (Debian package) for `make model`.
 This runs, for both levels, the sign-off command's lock, design, bench,
 coverage and mutant checks; the slice flow through placement with its
 floorplan, constraint and supply checks; the top's synthesis; and
-`signoff run --early` on the placed slice and on the synthesized top.
+`signoff run --early` on the placed slice and on the synthesized top. A run
+from a clean checkout on commit 2c6af1b took 32 minutes on 12 cores and
+ended with exit status 0; the top's mutant check alone takes about 10 of
+them. The aim is 20 minutes.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement).
@@ -84,4 +87,8 @@ Murphi models), `make slice` and `make top` (the flows through placement).
 - Clock trees, routing, fill and GDS of both levels; whole sign-off runs.
 - Flat timing across both levels, the rebudget and the budget record.
 - Core skew, IR drop, idle power and scan flush scripts.
-- Mutant survivors listed in the sign-off report get better tests.
+- Mutant survivors (4 in the slice, 7 at the top) pass the bars but have no
+  better test yet.
+- The slice has no typical-corner view; its slow view stands in at the top.
+- Reserved input bits and constant AXI outputs need their `[[allow]]` entries
+  before the structure check runs.
