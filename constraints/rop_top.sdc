@@ -34,9 +34,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The tile-buffer SRAMs have a typical view only and take 10% each way. At this level they sit
-# inside the slices, so the slice abstract carries the same derate in their place.
-set sram_cells [get_lib_cells -quiet {*/fakeram7_128x64 */rop_slice}]
+# The tile-buffer SRAMs have a typical view only and take 10% each way. Inside the slices they
+# never reach a port without a register between, so the slice views take the common derate.
+set sram_cells [get_lib_cells -quiet */fakeram7_128x64]
 if {[llength $sram_cells]} {
   set_timing_derate -early 0.90 -cell_delay $sram_cells
   set_timing_derate -late 1.10 -cell_delay $sram_cells
@@ -113,11 +113,11 @@ set_output_delay -min 0 {*}$ring_clock $ring_scan_outputs
 
 # TEST CONTROL
 # scan_en and test_mode are static in operation and held by case analysis in each sign-off mode.
-# The flow leaves them free and gives their trees a whole core cycle. Their paths into ring_clk
-# registers fall under the crossing bound below.
+# The flow leaves them free and gives their trees a whole core cycle from the clock edge at the
+# pin. Their paths into ring_clk registers fall under the crossing bound below.
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay -max $test_control_budget {*}$core_clock $test_controls
-set_input_delay -min 0 {*}$core_clock $test_controls
+set_input_delay -max $test_control_budget -clock clk $test_controls
+set_input_delay -min 0 -clock clk $test_controls
 
 # RESETS
 # rst_n and ring_rst_n assert the reset synchronizers asynchronously and are released through

@@ -21,7 +21,10 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # An own script in the flow's environment: $(call slice_run,SCRIPT,LOG)
 slice_run = $(SLICE_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place ci-place abstract views image check-place check-floorplan redo-floorplan redo-place clean-slice
+final: place
+	$(SLICE_ORFS) finish
+
+.PHONY: synth floorplan place final cts route ci-place abstract views final-views image check-place check-floorplan redo-floorplan redo-place clean-slice
 
 synth:
 	$(SLICE_ORFS) synth
@@ -32,21 +35,40 @@ floorplan: synth
 place: floorplan
 	$(SLICE_ORFS) place
 
+cts: place
+	$(SLICE_ORFS) cts
+
+route: cts
+	$(SLICE_ORFS) route
+
 # Abstract for the top, from the floorplan with its pins and power straps
 abstract: floorplan
 	mkdir -p $(SLICE_ABSTRACT)
 	ABSTRACT_ODB=$(SLICE_RESULTS)/2_floorplan.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_abstract.tcl,abstract_lef)
 
-# Timing views of the placed slice, one corner a session
-views: place
-	mkdir -p $(SLICE_ABSTRACT)
-	VIEW_CORNER=slow VIEW_SUFFIX=ss VIEW_ODB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) \
-	  VIEW_SDC=$(SLICE_ROOT)/constraints/rop_slice_views.sdc \
-	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_views.tcl,views_ss)
-	VIEW_CORNER=fast VIEW_SUFFIX=ff VIEW_ODB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) \
-	  VIEW_SDC=$(SLICE_ROOT)/constraints/rop_slice_views.sdc \
-	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_views.tcl,views_ff)
+# Timing views, one corner a session: of the placed slice for the top's
+# placement, of the routed one (extracted, propagated clocks) for its tree,
+# routing and sign-off
+VIEW_ODB        ?= $(SLICE_RESULTS)/3_place.odb
+VIEW_DIR        ?= $(SLICE_ABSTRACT)
+VIEW_PARASITICS ?= placement
+VIEW_PROPAGATED ?= 0
+VIEW_CORNERS    ?= slow:ss typical:tt fast:ff
+
+views:
+	mkdir -p $(VIEW_DIR)
+	for view in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$${view%%:*} VIEW_SUFFIX=$${view##*:} VIEW_ODB=$(VIEW_ODB) ABSTRACT_DIR=$(VIEW_DIR) \
+	    VIEW_SDC=$(SLICE_ROOT)/constraints/rop_slice_views.sdc \
+	    VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_PROPAGATED=$(VIEW_PROPAGATED) \
+	    $(call slice_run,$(SLICE_ROOT)/flow/common/write_views.tcl,views_$${view##*:}) || exit 1; \
+	  test -s $(VIEW_DIR)/rop_slice_$${view##*:}.lib || exit 1; \
+	done
+
+final-views: final
+	$(MAKE) -f $(SLICE_ROOT)/flow/rop_slice.mk views VIEW_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  VIEW_PARASITICS=extract VIEW_PROPAGATED=1
 
 # Constraints, macros, placement and supplies of the placed slice, in the
 # flow's own constraints and in both sign-off modes

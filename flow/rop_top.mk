@@ -30,7 +30,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # An own script in the flow's environment: $(call top_run,SCRIPT,LOG)
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place check-place check-floorplan image clean-top
+.PHONY: synth floorplan place cts route final check-place check-floorplan image clean-top
 
 # Port stub of the slice, read only while its Liberty views are missing
 $(TOP_WORK)/rop_slice_stub.v: $(SLICE_ABSTRACT)/rop_slice.lef $(PROJECT_DIR)/flow/rop_top/slice_stub.tcl
@@ -56,6 +56,15 @@ floorplan: synth
 
 place: floorplan
 	$(TOP_ORFS) place
+
+cts: place
+	$(TOP_ORFS) cts
+
+route: cts
+	$(TOP_ORFS) route
+
+final: place
+	$(TOP_ORFS) finish
 
 # Constraints, macros, placement and supplies of the placed top, in the flow's own constraints
 # and in the functional mode

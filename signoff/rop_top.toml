@@ -7,6 +7,11 @@ synth = "build/rop_top/results/asap7/rop_top/base/1_2_yosys.v"
 odb = "build/rop_top/results/asap7/rop_top/base/6_final.odb"
 gds = "build/rop_top/results/asap7/rop_top/base/6_final.gds"
 
+# Power over the sustained part of the workload, which the drop analysis also uses
+[power]
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_top_func.sdc"]
@@ -19,11 +24,12 @@ sdc = ["constraints/rop_top_shift.sdc"]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.v"]
 
-# No typical view of the slice is written yet, so its slow view stands in
+# Views of the routed slice, one corner a session
 [[macro]]
 name = "rop_slice"
 lef = "build/rop_slice/abstract/rop_slice.lef"
-lib = { slow = "build/rop_slice/abstract/rop_slice_ss.lib", typical = "build/rop_slice/abstract/rop_slice_ss.lib", fast = "build/rop_slice/abstract/rop_slice_ff.lib" }
+gds = "build/rop_slice/results/asap7/rop_slice/base/6_final.gds"
+lib = { slow = "build/rop_slice/abstract/rop_slice_ss.lib", typical = "build/rop_slice/abstract/rop_slice_tt.lib", fast = "build/rop_slice/abstract/rop_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,8 +7,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+
+# A database with its clock tree gives views with propagated clocks, so the
+# arcs carry the tree's insertion delay
+if {[info exists ::env(VIEW_PROPAGATED)] && $::env(VIEW_PROPAGATED) == 1} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
-estimate_parasitics -placement
+
+# Routed wires are extracted, placed ones estimated
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 report_worst_slack -max
 report_worst_slack -min

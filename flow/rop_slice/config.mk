@@ -23,6 +23,8 @@ export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical views for the hand-off only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/set_rc.tcl
 
 # SYNTHESIS
@@ -59,3 +61,22 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 25
 export SKIP_REPORT_METRICS ?= 0
+
+# CLOCK TREE
+
+# LVT buffers, clock wires estimated on M5 (set_rc.tcl). The SRAMs come off
+# the clock for the build and join the leaf nearest them after it
+# (cts_banks.tcl); timing is repaired once the tree stands and the SDC has
+# been read again with propagated clocks.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC     = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# ROUTING AND FINISH
+
+# The SRAM view has no layout: its GDS stays empty in the merged layout
+export GDS_ALLOW_EMPTY = fakeram7_128x64

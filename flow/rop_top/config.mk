@@ -93,3 +93,25 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_report.tcl
 # Repair after detailed placement keeps 25 ps for the clock tree and the routed parasitics
 export PLACE_SETUP_MARGIN     = 25
 export SKIP_REPORT_METRICS   ?= 0
+
+# CLOCK TREE
+
+# LVT buffers, clock wires estimated on M5 (set_rc.tcl). The slice gates and their lines are built
+# apart from the tree (clock_root.tcl). Timing is repaired once the tree stands
+# and the SDC has been read again with propagated clocks.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# ROUTING AND FINISH
+
+# M8 and M9 need their resistance for the final report's grid analysis
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/set_rc.tcl
+
+# The slices' layout goes into the merged GDS. Their SRAM views have no layout.
+SLICE_GDS ?= $(PROJECT_DIR)/build/rop_slice/results/asap7/rop_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeram7_128x64

@@ -1,0 +1,228 @@
+# CLOCK ROOT AND SLICE BRANCHES
+
+# The eight slice gates stand beside the clock root. The tree builder would
+# balance every top register against the slices' inner insertion delay
+# through the gates, and put 900 ps into the top's tree. The gates are
+# therefore taken off the clock while it builds the top's own tree
+# (clock_root_detach, PRE_CTS_TCL). Afterwards (clock_root_attach,
+# POST_CTS_TCL) a root buffer at the clock pin drives the gates and the top's
+# tree, each gate drives its slice over a line of buffers along the strip and
+# the channels, the lines are padded to the latest slice, and whichever side
+# is early, the top's tree or the slices, gets a delay line at the root.
+
+proc clock_root_um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_root_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc clock_root_detach {} {
+  set ::clock_root_gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_slice_gate*/u_icg" [$inst getName]]} {
+      lappend ::clock_root_gates [$inst getName]
+      [$inst findITerm CLK] disconnect
+    }
+  }
+  if {[llength $::clock_root_gates] != 8} {
+    utl::error FLW 9601 "Found [llength $::clock_root_gates] slice gates, not 8"
+  }
+  utl::info FLW 9602 "Slice gates taken off the clock: [llength $::clock_root_gates]"
+}
+
+# A chain of buffers on net, each at the next point, driving the given loads
+proc clock_root_line {net_name loads points cell prefix} {
+  set index 0
+  foreach point $points {
+    set buffer_name ${prefix}_$index
+    set new_net ${prefix}_net_$index
+    insert_buffer -net $net_name -load_pins $loads -buffer_cell $cell \
+      -location $point -buffer_name $buffer_name -net_name $new_net
+    # The command may number the names it is given: the new net is the one
+    # that now reaches the first load
+    set load [lindex $loads 0]
+    set slash [string last / $load]
+    set inst [[ord::get_db_block] findInst [string range $load 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $load [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 9607 "No net reaches $load after insert_buffer"
+    }
+    set net_name [string map {\\ {}} [$net getName]]
+    incr index
+  }
+  return $net_name
+}
+
+# Points every step um along a polyline, the first one step from its start
+proc clock_root_points {corners step} {
+  set points {}
+  set carry 0.0
+  for {set i 0} {$i < [llength $corners] - 1} {incr i} {
+    lassign [lindex $corners $i] x1 y1
+    lassign [lindex $corners [expr {$i + 1}]] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set position [expr {$step - $carry}]
+    while {$position < $length} {
+      set fraction [expr {$position / $length}]
+      lappend points [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+      set position [expr {$position + $step}]
+    }
+    set carry [expr {$length - ($position - $step)}]
+  }
+  return $points
+}
+
+proc clock_root_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm clk] getNet]
+  set port_name [$port_net getName]
+
+  # Root buffer at the pin, driving the top's tree; the gates join its net
+  set root_loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend root_loads [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }
+  set gate_x 0.0
+  set gate_y 0.0
+  foreach name $::clock_root_gates {
+    lassign [clock_root_xy [[$block findInst $name] findITerm CLK]] x y
+    set gate_x [expr {$gate_x + $x / 8.0}]
+    set gate_y [expr {$gate_y + $y / 8.0}]
+  }
+  set root_net [clock_root_line $port_name $root_loads [list [list $gate_x $gate_y]] $buffer_cell clock_root]
+  foreach name $::clock_root_gates {
+    [[$block findInst $name] findITerm CLK] connect [$block findNet $root_net]
+  }
+
+  # Geometry of the channels from the placed slices
+  set strip_top 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rop_slice"} continue
+    set box [$inst getBBox]
+    dict set slice_box [$inst getName] [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set strip_top [expr {min($strip_top, [$box yMin] / double($dbu))}]
+  }
+  lassign [dict get $slice_box u_slice0] x1 y1 x2 y2
+  lassign [dict get $slice_box u_slice4] u1 row_gap_top
+  set row_gap [expr {($y2 + $row_gap_top) / 2.0}]
+  set mouths {}
+  foreach left {0 1 2} {
+    set right [expr {$left + 1}]
+    dict set mouths $left [expr {([lindex [dict get $slice_box u_slice$left] 2] + [lindex [dict get $slice_box u_slice$right] 0]) / 2.0}]
+  }
+  set slice_mouth {4 0 5 1 6 1 7 2}
+  set lane_y [expr {$strip_top - 3.0}]
+
+  # Line of buffers from each gate to its slice's clock pin
+  foreach name $::clock_root_gates {
+    regexp {u_slice_gate([0-7])} $name -> slice
+    set gate [$block findInst $name]
+    set gclk [$gate findITerm GCLK]
+    set net [$gclk getNet]
+    set pin_iterm [[$block findInst u_slice$slice] findITerm clk]
+    lassign [clock_root_xy $gclk] sx sy
+    lassign [clock_root_xy $pin_iterm] tx ty
+    if {$slice < 4} {
+      set corners [list [list $sx $sy] [list $sx $lane_y] [list $tx $lane_y] [list $tx $ty]]
+    } else {
+      set mx [dict get $mouths [dict get $slice_mouth $slice]]
+      set corners [list [list $sx $sy] [list $sx $lane_y] [list $mx $lane_y] [list $mx $row_gap] [list $tx $row_gap] [list $tx $ty]]
+    }
+    set points [clock_root_points $corners $step]
+    clock_root_line [string map {\\ {}} [$net getName]] [list u_slice$slice/clk] $points $buffer_cell clock_slice$slice
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Pad the early lines to the latest slice, a delay cell at a time
+  set pads 0
+  while {1} {
+    set latest -1e9
+    set earliest 1e9
+    foreach slice {0 1 2 3 4 5 6 7} {
+      set a [clock_root_arrival u_slice$slice/clk]
+      set latest [expr {max($latest, $a)}]
+      if {$a < $earliest} {
+        set earliest $a
+        set early_slice $slice
+      }
+    }
+    if {$latest - $earliest < 2 * $tolerance || $pads >= 64} break
+    set pin_iterm [[$block findInst u_slice$early_slice] findITerm clk]
+    lassign [clock_root_xy $pin_iterm] tx ty
+    clock_root_line [string map {\\ {}} [[$pin_iterm getNet] getName]] [list u_slice$early_slice/clk] \
+      [list [list $tx [expr {$ty - 2.0}]]] $delay_cell clock_pad${early_slice}_$pads
+    estimate_parasitics -placement
+    incr pads
+  }
+  utl::info FLW 9603 [format "Slice pins within %.1f ps after %d pad cells" [expr {$latest - $earliest}] $pads]
+
+  # Balance the top's registers against the slices' registers
+  set slice_mean 0.0
+  foreach slice {0 1 2 3 4 5 6 7} {
+    set slice_mean [expr {$slice_mean + [clock_root_arrival u_slice$slice/clk] / 8.0}]
+  }
+  set slice_mean [expr {$slice_mean + $inner_ps}]
+  set top_loads $root_loads
+  set gate_pins {}
+  foreach name $::clock_root_gates {
+    lappend gate_pins [string map {\\ {}} $name]/CLK
+  }
+  set top_net $root_net
+  set slice_net $root_net
+  set delays 0
+  while {1} {
+    set top_mean [clock_root_top_mean]
+    set gap [expr {$slice_mean - $top_mean}]
+    utl::info FLW 9604 [format "Top registers at %.1f ps, slice registers at %.1f ps" $top_mean $slice_mean]
+    if {abs($gap) < $tolerance || $delays >= 64} break
+    if {$gap > 0} {
+      set top_net [clock_root_line $top_net $top_loads [list [list $gate_x $gate_y]] $delay_cell clock_delay_top_$delays]
+    } else {
+      set slice_net [clock_root_line $slice_net $gate_pins [list [list $gate_x $gate_y]] $delay_cell clock_delay_slices_$delays]
+    }
+    estimate_parasitics -placement
+    incr delays
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Mean clock arrival at the top's own clk registers
+proc clock_root_top_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 9605 "No clk register at the top"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Insertion delay of the slice from its clock pin to its latest register, as
+# its slow Liberty view gives it
+proc clock_root_slice_insertion {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    utl::error FLW 9606 "No max_clock_tree_path in $lib_file"
+  }
+  return $value
+}
