@@ -60,7 +60,7 @@ signoff-top: top-final signoff-slice
 	$(SIGNOFF) run signoff/rop_top.toml -j $(NUM_CORES)
 
 measure:
-	$(MAKE) --no-print-directory -f scripts/measure.mk all
+	$(MAKE) --no-print-directory -f scripts/measure.mk measure
 	$(MAKE) --no-print-directory -f scripts/sim.mk all
 
 # HAND-OFF VIEWS

@@ -138,7 +138,18 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
       set mx [dict get $mouths [dict get $slice_mouth $slice]]
       set corners [list [list $sx $sy] [list $sx $lane_y] [list $mx $lane_y] [list $mx $row_gap] [list $tx $row_gap] [list $tx $ty]]
     }
-    set points [clock_root_points $corners $step]
+    # Channels and the row gap hold no cells, so the last buffer of an upper
+    # slice's line stands at its channel mouth and drives the rest
+    set points {}
+    foreach point [clock_root_points $corners $step] {
+      if {[lindex $point 1] < $strip_top - 1.0} {
+        lappend points $point
+      }
+    }
+    if {$slice >= 4} {
+      lappend points [list $mx $lane_y]
+    }
+    dict set line_end $slice [expr {[llength $points] ? [lindex $points end] : [list $sx $sy]}]
     clock_root_line [string map {\\ {}} [$net getName]] [list u_slice$slice/clk] $points $buffer_cell clock_slice$slice
   }
   detailed_placement
@@ -159,9 +170,8 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
     }
     if {$latest - $earliest < 2 * $tolerance || $pads >= 64} break
     set pin_iterm [[$block findInst u_slice$early_slice] findITerm clk]
-    lassign [clock_root_xy $pin_iterm] tx ty
     clock_root_line [string map {\\ {}} [[$pin_iterm getNet] getName]] [list u_slice$early_slice/clk] \
-      [list [list $tx [expr {$ty - 2.0}]]] $delay_cell clock_pad${early_slice}_$pads
+      [list [dict get $line_end $early_slice]] $delay_cell clock_pad${early_slice}_$pads
     estimate_parasitics -placement
     incr pads
   }

@@ -1,0 +1,188 @@
+# Own measurements of the layouts: make -f scripts/measure.mk TARGET
+
+MEASURE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MEASURE_SCRIPTS := $(MEASURE_ROOT)/scripts/measure
+MEASURE_OUT     ?= $(MEASURE_ROOT)/build/measure
+FLOW_HOME       ?= /opt/orfs/flow
+
+STA      ?= sta
+OPENROAD ?= openroad -no_init -no_splash -exit -threads 1
+TCLSH    ?= tclsh
+
+# LAYOUTS
+
+SLICE_RESULTS ?= $(MEASURE_ROOT)/build/rop_slice/results/asap7/rop_slice/base
+TOP_RESULTS   ?= $(MEASURE_ROOT)/build/rop_top/results/asap7/rop_top/base
+SIGNOFF_OUT   ?= $(MEASURE_ROOT)/build/signoff
+
+SLICE_ODB           ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_FLOORPLAN_ODB ?= $(SLICE_RESULTS)/2_floorplan.odb
+TOP_ODB             ?= $(TOP_RESULTS)/6_final.odb
+
+# Netlists and parasitics for flat timing: extracted by sign-off, estimated from placement by
+# dev-views, or none at all. Only the first is a measurement.
+FLAT_PARASITICS ?= extracted
+DEV_VIEWS       ?= $(MEASURE_OUT)/dev
+DEV_SLICE_ODB   ?= $(SLICE_RESULTS)/4_cts.odb
+DEV_TOP_ODB     ?= $(TOP_RESULTS)/3_place.odb
+ifeq ($(FLAT_PARASITICS),extracted)
+SLICE_NETLIST ?= $(SIGNOFF_OUT)/rop_slice/layout/final.v
+TOP_NETLIST   ?= $(SIGNOFF_OUT)/rop_top/layout/final.v
+SLICE_SPEF    ?= $(SIGNOFF_OUT)/rop_slice/parasitics/%.spef
+TOP_SPEF      ?= $(SIGNOFF_OUT)/rop_top/parasitics/%.spef
+FLAT_OUT      ?= $(MEASURE_OUT)/flat
+else
+SLICE_NETLIST ?= $(DEV_VIEWS)/rop_slice.v
+TOP_NETLIST   ?= $(DEV_VIEWS)/rop_top.v
+SLICE_SPEF    ?= $(DEV_VIEWS)/rop_slice.spef
+TOP_SPEF      ?= $(DEV_VIEWS)/rop_top.spef
+FLAT_OUT      ?= $(MEASURE_OUT)/flat_$(FLAT_PARASITICS)
+endif
+
+# LIMITS
+
+# Core skew, SLVT share and channel width are targets of the Velar-ROP requirements. The slice
+# outline is near 3:2, taken as 1.4 to 1.6, and starts at 54% utilization, within one point as
+# the floorplan check allows.
+CORE_SKEW_LIMIT_PS      ?= 100
+SLVT_LIMIT_PCT          ?= 32
+SLICE_ASPECT_RANGE      ?= 1.4 1.6
+SLICE_START_UTILIZATION ?= 54
+SLICE_START_TOLERANCE   ?= 1
+CHANNEL_MAX_UM          ?= 12
+
+# FLAT SESSIONS
+
+FLAT_MODES       ?= func shift
+FLAT_CORNERS     ?= SS FF
+FLAT_SLICES      ?= u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+FLAT_SDC         ?= $(MEASURE_ROOT)/constraints/rop_top_%.sdc
+FLAT_REQUIRE_MET ?= 0
+SKEW_MODE        ?= func
+
+# Loaded drivers and loads that the SPEF files may leave without parasitics before the run stops
+FLAT_MAX_UNANNOTATED ?= 10
+
+comma := ,
+
+# TARGETS
+
+.PHONY: measure flat-timing core-skew slvt-share slice-utilization channels dev-views self-test
+
+measure: flat-timing core-skew slvt-share slice-utilization channels
+
+# FLAT TIMING
+
+# One sta session for each mode and corner, named MODE_CORNER
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner)))
+FLAT_INPUTS   = $(wildcard $(SLICE_NETLIST) $(TOP_NETLIST) $(subst %,*,$(SLICE_SPEF) $(TOP_SPEF) $(FLAT_SDC)) \
+  $(MEASURE_ROOT)/constraints/rop_top.sdc)
+
+$(FLAT_OUT)/%/session.csv: $(FLAT_INPUTS) $(MEASURE_SCRIPTS)/flat_session.tcl
+	rm -rf $(FLAT_OUT)/$*
+	mkdir -p $(FLAT_OUT)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(FLAT_OUT)/$* \
+	  FLAT_SLICES="$(FLAT_SLICES)" FLAT_LIBRARY_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) \
+	  FLAT_SLICE_SPEF=$(subst %,$$corner,$(SLICE_SPEF)) FLAT_TOP_SPEF=$(subst %,$$corner,$(TOP_SPEF)) \
+	  FLAT_SDC=$(subst %,$$mode,$(FLAT_SDC)) FLAT_MAX_UNANNOTATED=$(FLAT_MAX_UNANNOTATED) \
+	  $(STA) -no_splash -exit $(MEASURE_SCRIPTS)/flat_session.tcl > $(FLAT_OUT)/$*.log 2>&1 \
+	  || { grep -v 'Warning 1212' $(FLAT_OUT)/$*.log | tail -20; exit 1; }
+	test -s $@
+
+flat-timing: $(addsuffix /session.csv,$(FLAT_SESSIONS))
+	$(TCLSH) $(MEASURE_SCRIPTS)/flat_timing.tcl --parasitics $(FLAT_PARASITICS) --out $(FLAT_OUT) \
+	  $(if $(filter 1,$(FLAT_REQUIRE_MET)),--require-met) $(FLAT_SESSIONS)
+
+# CORE SKEW
+
+SKEW_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(SKEW_MODE)_$(corner))
+
+core-skew: $(addsuffix /session.csv,$(SKEW_SESSIONS))
+	$(TCLSH) $(MEASURE_SCRIPTS)/core_skew.tcl --limit $(CORE_SKEW_LIMIT_PS) --slices "$(FLAT_SLICES)" \
+	  --out $(FLAT_OUT)/skew $(SKEW_SESSIONS)
+
+# LAYOUT FIGURES
+
+slvt-share:
+	MEASURE_OUT=$(MEASURE_OUT)/slvt MEASURE_SLVT_LIMIT=$(SLVT_LIMIT_PCT) \
+	  MEASURE_SLICE_ODB=$(SLICE_ODB) MEASURE_TOP_ODB=$(TOP_ODB) \
+	  $(OPENROAD) $(MEASURE_SCRIPTS)/slvt_share.tcl
+
+slice-utilization:
+	MEASURE_OUT=$(MEASURE_OUT)/utilization MEASURE_ASPECT_RANGE="$(SLICE_ASPECT_RANGE)" \
+	  MEASURE_START_UTILIZATION=$(SLICE_START_UTILIZATION) MEASURE_START_TOLERANCE=$(SLICE_START_TOLERANCE) \
+	  MEASURE_SLICE_ODB=$(SLICE_ODB) MEASURE_SLICE_FLOORPLAN_ODB=$(SLICE_FLOORPLAN_ODB) MEASURE_TOP_ODB=$(TOP_ODB) \
+	  $(OPENROAD) $(MEASURE_SCRIPTS)/slice_utilization.tcl
+
+channels:
+	MEASURE_OUT=$(MEASURE_OUT)/channels MEASURE_CHANNEL_MAX=$(CHANNEL_MAX_UM) MEASURE_TOP_ODB=$(TOP_ODB) \
+	  $(OPENROAD) $(MEASURE_SCRIPTS)/channels.tcl
+
+# DEVELOPMENT VIEWS
+
+# Netlists and placement-estimated parasitics of the placed or clock-tree databases, for flat
+# timing with FLAT_PARASITICS=estimated before sign-off has extracted the routed levels
+DEV_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavour)_SS_nldm_220123.lib SIMPLE_$(flavour)_SS_nldm_211120.lib.gz)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+
+dev-views:
+	mkdir -p $(DEV_VIEWS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_FLOW=$(MEASURE_ROOT)/flow/common \
+	  VIEW_ODB=$(DEV_SLICE_ODB) VIEW_LIBERTY="$(DEV_LIBERTY)" VIEW_RC=$(MEASURE_ROOT)/flow/common/set_rc.tcl \
+	  VIEW_NETLIST=$(DEV_VIEWS)/rop_slice.v VIEW_SPEF=$(DEV_VIEWS)/rop_slice.spef \
+	  $(OPENROAD) $(MEASURE_SCRIPTS)/layout_views.tcl > $(DEV_VIEWS)/rop_slice.log 2>&1
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_FLOW=$(MEASURE_ROOT)/flow/common \
+	  VIEW_ODB=$(DEV_TOP_ODB) VIEW_LIBERTY="$(DEV_LIBERTY) $(MEASURE_ROOT)/build/rop_slice/abstract/rop_slice_ss.lib" \
+	  VIEW_RC=$(MEASURE_ROOT)/flow/rop_top/set_rc.tcl \
+	  VIEW_NETLIST=$(DEV_VIEWS)/rop_top.v VIEW_SPEF=$(DEV_VIEWS)/rop_top.spef \
+	  $(OPENROAD) $(MEASURE_SCRIPTS)/layout_views.tcl > $(DEV_VIEWS)/rop_top.log 2>&1
+	test -s $(DEV_VIEWS)/rop_slice.spef && test -s $(DEV_VIEWS)/rop_top.spef
+
+# SELF-TEST
+
+# Each script runs on a small bad input and must fail with the message given
+SELF_TEST_CASES = $(MEASURE_ROOT)/tests/cases/measure
+SELF_TEST_OUT   = $(MEASURE_OUT)/self-test
+SELF_TEST_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(SELF_TEST_CASES)/layouts/rop_slice.lef
+SELF_TEST_MAKE  = $(MAKE) --no-print-directory -f $(MEASURE_ROOT)/scripts/measure.mk MEASURE_OUT=$(SELF_TEST_OUT)
+SELF_TEST_ODBS  = SLICE_ODB=$(SELF_TEST_OUT)/bad_slice.odb SLICE_FLOORPLAN_ODB=$(SELF_TEST_OUT)/bad_slice.odb \
+  TOP_ODB=$(SELF_TEST_OUT)/bad_top.odb
+
+# $(call expect_failure,NAME,MESSAGE,COMMAND)
+expect_failure = if $(3) > $(SELF_TEST_OUT)/$(1).log 2>&1; then \
+    echo "self-test $(1): passed its bad input"; exit 1; \
+  elif ! grep -q -- '$(2)' $(SELF_TEST_OUT)/$(1).log; then \
+    echo "self-test $(1): failed without '$(2)'"; tail -n 5 $(SELF_TEST_OUT)/$(1).log; exit 1; \
+  else \
+    echo "self-test $(1): fails with '$(2)'"; \
+  fi
+
+self-test:
+	rm -rf $(SELF_TEST_OUT)
+	mkdir -p $(SELF_TEST_OUT)
+	for layout in bad_slice bad_top; do \
+	  MEASURE_LEFS="$(SELF_TEST_LEFS)" MEASURE_DEF=$(SELF_TEST_CASES)/layouts/$$layout.def \
+	    MEASURE_ODB=$(SELF_TEST_OUT)/$$layout.odb \
+	    $(OPENROAD) $(MEASURE_SCRIPTS)/def_to_odb.tcl > $(SELF_TEST_OUT)/$$layout.log 2>&1 || exit 1; \
+	done
+	@$(call expect_failure,flat_session,have no parasitics,$(SELF_TEST_MAKE) flat-timing \
+	  FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC=$(SELF_TEST_CASES)/flat_session/rop_top.sdc \
+	  SLICE_NETLIST=$(SELF_TEST_CASES)/flat_session/rop_slice.v TOP_NETLIST=$(SELF_TEST_CASES)/flat_session/rop_top.v \
+	  SLICE_SPEF=$(SELF_TEST_CASES)/flat_session/rop_slice.spef TOP_SPEF=$(SELF_TEST_CASES)/flat_session/rop_top.spef)
+	@$(call expect_failure,flat_timing,is not a number,$(TCLSH) $(MEASURE_SCRIPTS)/flat_timing.tcl \
+	  --out $(SELF_TEST_OUT)/flat_timing $(SELF_TEST_CASES)/flat_timing/func_SS)
+	@$(call expect_failure,core_skew,core skew across both levels,$(TCLSH) $(MEASURE_SCRIPTS)/core_skew.tcl \
+	  --limit $(CORE_SKEW_LIMIT_PS) --slices "$(FLAT_SLICES)" --out $(SELF_TEST_OUT)/core_skew \
+	  $(SELF_TEST_CASES)/core_skew/func_SS)
+	@$(call expect_failure,slvt_share,rop_slice: SLVT share,$(SELF_TEST_MAKE) slvt-share $(SELF_TEST_ODBS))
+	@$(call expect_failure,slice_aspect,has an aspect of,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
+	@$(call expect_failure,slice_start,slice starting utilization,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
+	@$(call expect_failure,channel_width,wide$(comma) over,$(SELF_TEST_MAKE) channels $(SELF_TEST_ODBS))
+	@$(call expect_failure,channel_cells,row gap holds logic cells,$(SELF_TEST_MAKE) channels $(SELF_TEST_ODBS))
+	@echo "Self-test passed: every script fails on its bad input"
