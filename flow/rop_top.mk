@@ -93,3 +93,9 @@ image:
 
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/images
+
+# Bump points of the power sources, printed for signoff/rop_top.toml
+bumps: floorplan
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_WORK)/bumps.toml \
+	  openroad -no_init -exit -threads 1 $(PROJECT_DIR)/flow/rop_top/bumps.tcl
+	cat $(TOP_WORK)/bumps.toml

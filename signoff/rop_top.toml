@@ -11,6 +11,38 @@ gds = "build/rop_top/results/asap7/rop_top/base/6_final.gds"
 [power]
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+# Bump points on the M9 straps, in rows 50 um apart with each rail on every second strap of its
+# own. Generated from the floorplan database by flow/rop_top/bumps.tcl.
+sources.VDD = [
+  ["M9", 15.880, 36.240], ["M9", 15.880, 86.240], ["M9", 15.880, 136.240], ["M9", 15.880, 186.240],
+  ["M9", 59.080, 36.240], ["M9", 59.080, 86.240], ["M9", 59.080, 136.240], ["M9", 59.080, 186.240],
+  ["M9", 102.280, 36.240], ["M9", 102.280, 86.240], ["M9", 102.280, 136.240], ["M9", 102.280, 186.240],
+  ["M9", 145.480, 36.240], ["M9", 145.480, 86.240], ["M9", 145.480, 136.240], ["M9", 145.480, 186.240],
+  ["M9", 188.680, 36.240], ["M9", 188.680, 86.240], ["M9", 188.680, 136.240], ["M9", 188.680, 186.240],
+  ["M9", 231.880, 36.240], ["M9", 231.880, 86.240], ["M9", 231.880, 136.240], ["M9", 231.880, 186.240],
+  ["M9", 275.080, 36.240], ["M9", 275.080, 86.240], ["M9", 275.080, 136.240], ["M9", 275.080, 186.240],
+  ["M9", 318.280, 36.240], ["M9", 318.280, 86.240], ["M9", 318.280, 136.240], ["M9", 318.280, 186.240],
+  ["M9", 361.480, 36.240], ["M9", 361.480, 86.240], ["M9", 361.480, 136.240], ["M9", 361.480, 186.240],
+  ["M9", 404.680, 36.240], ["M9", 404.680, 86.240], ["M9", 404.680, 136.240], ["M9", 404.680, 186.240],
+  ["M9", 447.880, 36.240], ["M9", 447.880, 86.240], ["M9", 447.880, 136.240], ["M9", 447.880, 186.240],
+  ["M9", 491.080, 36.240], ["M9", 491.080, 86.240], ["M9", 491.080, 136.240], ["M9", 491.080, 186.240],
+  ["M9", 534.280, 36.240], ["M9", 534.280, 86.240], ["M9", 534.280, 136.240], ["M9", 534.280, 186.240],
+]
+sources.VSS = [
+  ["M9", 5.080, 36.240], ["M9", 5.080, 86.240], ["M9", 5.080, 136.240], ["M9", 5.080, 186.240],
+  ["M9", 48.280, 36.240], ["M9", 48.280, 86.240], ["M9", 48.280, 136.240], ["M9", 48.280, 186.240],
+  ["M9", 91.480, 36.240], ["M9", 91.480, 86.240], ["M9", 91.480, 136.240], ["M9", 91.480, 186.240],
+  ["M9", 134.680, 36.240], ["M9", 134.680, 86.240], ["M9", 134.680, 136.240], ["M9", 134.680, 186.240],
+  ["M9", 177.880, 36.240], ["M9", 177.880, 86.240], ["M9", 177.880, 136.240], ["M9", 177.880, 186.240],
+  ["M9", 221.080, 36.240], ["M9", 221.080, 86.240], ["M9", 221.080, 136.240], ["M9", 221.080, 186.240],
+  ["M9", 264.280, 36.240], ["M9", 264.280, 86.240], ["M9", 264.280, 136.240], ["M9", 264.280, 186.240],
+  ["M9", 307.480, 36.240], ["M9", 307.480, 86.240], ["M9", 307.480, 136.240], ["M9", 307.480, 186.240],
+  ["M9", 350.680, 36.240], ["M9", 350.680, 86.240], ["M9", 350.680, 136.240], ["M9", 350.680, 186.240],
+  ["M9", 393.880, 36.240], ["M9", 393.880, 86.240], ["M9", 393.880, 136.240], ["M9", 393.880, 186.240],
+  ["M9", 437.080, 36.240], ["M9", 437.080, 86.240], ["M9", 437.080, 136.240], ["M9", 437.080, 186.240],
+  ["M9", 480.280, 36.240], ["M9", 480.280, 86.240], ["M9", 480.280, 136.240], ["M9", 480.280, 186.240],
+  ["M9", 523.480, 36.240], ["M9", 523.480, 86.240], ["M9", 523.480, 136.240], ["M9", 523.480, 186.240],
+]
 
 [[mode]]
 name = "func"
