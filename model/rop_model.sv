@@ -26,6 +26,9 @@ package rop_model_pkg;
   localparam int TILE_PIXELS = 1024;
   localparam int TILE_ROWS   = 32;
 
+  // Bank reads of one tile's resolve: 8 slices, 128 pixels, both banks of the buffer
+  localparam int RESOLVE_READS = 2048;
+
   // OWNER MAP
   function automatic bit [2:0] owner(bit [3:0] qx, bit [3:0] qy);
     return qx[2:0] ^ {qy[0], qy[1], qy[2]};
@@ -213,6 +216,9 @@ package rop_model_pkg;
     bit [31:0]   clear;
     bit [31:0]   sample [TILE_PIXELS][4];
     int unsigned quads;
+    bit          written [TILE_PIXELS][2];  // word w of a pixel has had a job in this tile
+    int unsigned word_jobs;
+    int unsigned repeat_jobs;               // jobs on a word that an earlier job wrote
 
     function new(int unsigned tile_id, bit [31:0] tile_base, bit [15:0] tile_pitch,
                  bit [1:0] tile_format, bit [31:0] clear_colour);
@@ -222,10 +228,15 @@ package rop_model_pkg;
       format = tile_format;
       clear  = clear_colour;
       quads  = 0;
+      word_jobs   = 0;
+      repeat_jobs = 0;
       // An unwritten sample reads as the clear colour
-      for (int p = 0; p < TILE_PIXELS; p++)
+      for (int p = 0; p < TILE_PIXELS; p++) begin
         for (int k = 0; k < 4; k++)
           sample[p][k] = clear_colour;
+        written[p][0] = 0;
+        written[p][1] = 0;
+      end
     endfunction
 
     function void blend_quad(bit [159:0] beat, bit [31:0] control, bit [31:0] constant);
@@ -246,6 +257,15 @@ package rop_model_pkg;
         for (int k = 0; k < 4; k++)
           if (coverage[k])
             sample[32*y + x][k] = blend_sample(colour, sample[32*y + x][k], control, constant);
+
+        // One word job per covered word, which reads its bank only after an earlier write
+        for (int w = 0; w < 2; w++)
+          if (coverage[2*w] || coverage[2*w + 1]) begin
+            word_jobs++;
+            if (written[32*y + x][w])
+              repeat_jobs++;
+            written[32*y + x][w] = 1;
+          end
       end
     endfunction
 

@@ -10,14 +10,18 @@ module fakeram7_128x64 (
 
   reg [63:0] mem [0:127];
 
-  // A write leaves the read port holding its last value, and is reported to the bench
+  // A write leaves the read port holding its last value. Every edge, read and
+  // write is reported to the bench.
   always @(posedge clk) begin
+    rop_bench_pkg::note_bank_clock();
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
         rop_bench_pkg::note_bank_write();
-      end else
+      end else begin
         rd_out <= mem[addr_in];
+        rop_bench_pkg::note_bank_read();
+      end
     end
   end
 

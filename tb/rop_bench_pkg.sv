@@ -1,15 +1,26 @@
 package rop_bench_pkg;
 
-  // BANK WRITE PROBE
-  // The SRAM simulation model calls note_bank_write on every write, so this
-  // package has no imports and must be compiled ahead of that model.
-  int unsigned bank_write_count = 0;
-  realtime     bank_write_time  = 0.0;
-  bit          bank_debug       = 0;
+  // BANK PROBES
+  // The SRAM simulation model reports every clock edge, read and write of
+  // every bank, so this package has no imports and must be compiled ahead of
+  // that model.
+  int unsigned     bank_write_count = 0;
+  realtime         bank_write_time  = 0.0;
+  longint unsigned bank_read_count  = 0;
+  longint unsigned bank_clock_count = 0;  // clock edges summed over all banks
+  bit              bank_debug       = 0;
 
   function automatic void note_bank_write();
     bank_write_count = bank_write_count + 1;
     bank_write_time  = $realtime;
+  endfunction
+
+  function automatic void note_bank_read();
+    bank_read_count = bank_read_count + 1;
+  endfunction
+
+  function automatic void note_bank_clock();
+    bank_clock_count = bank_clock_count + 1;
   endfunction
 
   // RANDOM NUMBERS

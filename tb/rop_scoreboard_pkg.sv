@@ -48,6 +48,34 @@ package rop_scoreboard_pkg;
   bit          core_in_reset    = 1;
   bit          ring_in_reset    = 1;
 
+  // BANK TRAFFIC
+  // Counted from the last release of the core reset. Every word job writes once
+  // and reads only a word that an earlier job of its tile wrote, and every
+  // tile end adds one resolve.
+  bit              bank_counting      = 0;
+  longint unsigned bank_jobs          = 0;
+  longint unsigned bank_reads_allowed = 0;
+  longint unsigned bank_reads_start   = 0;
+  int unsigned     bank_writes_start  = 0;
+
+  function automatic void start_bank_count();
+    bank_counting      = 1;
+    bank_jobs          = 0;
+    bank_reads_allowed = 0;
+    bank_reads_start   = bank_read_count;
+    bank_writes_start  = bank_write_count;
+  endfunction
+
+  function automatic longint unsigned bank_reads();
+    return bank_read_count - bank_reads_start;
+  endfunction
+
+  function automatic longint unsigned bank_writes();
+    int unsigned writes;
+    writes = bank_write_count - bank_writes_start;
+    return 64'(writes);
+  endfunction
+
   // EXPECTED AXI TRAFFIC
   typedef struct {
     bit [31:0]   address;
@@ -136,6 +164,8 @@ package rop_scoreboard_pkg;
     bit [1:0]    kind;
     bit [2:0]    state;
     bit [1:0]    descriptor;
+    int unsigned jobs;
+    int unsigned repeats;
     kind = beat[159:158];
     if (refresh_pending) begin
       core_copy.copy_from(ring_registers);
@@ -151,8 +181,12 @@ package rop_scoreboard_pkg;
           fail("bench sent a quad outside a tile");
           return;
         end
-        state = beat[154:152];
+        state   = beat[154:152];
+        jobs    = open_tile.word_jobs;
+        repeats = open_tile.repeat_jobs;
         open_tile.blend_quad(beat, core_copy.blend_word[2*state], core_copy.blend_word[2*state + 1]);
+        bank_jobs          += 64'(open_tile.word_jobs - jobs);
+        bank_reads_allowed += 64'(open_tile.repeat_jobs - repeats);
         quads_accepted++;
         samples_accepted += 64'(covered_samples(beat));
         last_quad_accept_time = now;
@@ -205,6 +239,7 @@ package rop_scoreboard_pkg;
         expected_beats.push_back(data_beat);
       end
     end
+    bank_reads_allowed += 64'(RESOLVE_READS);
     tile_end_time[open_tile.id] = now;
     tile_end_samples[open_tile.id] = samples_accepted;
     tile_format[open_tile.id]   = open_tile.format;
@@ -215,6 +250,7 @@ package rop_scoreboard_pkg;
   // CORE RESET
   // Everything in flight on the core side is lost, the AXI slave with it
   function automatic void core_reset();
+    bank_counting  = 0;
     tile_open      = 0;
     tiles_pending  = 0;
     tiles_done     = 0;

@@ -156,6 +156,43 @@ module rop_tb;
     note_status($realtime);
   end
 
+  // BANKS WITHOUT WORK
+  longint unsigned bank_accesses_seen = 0;
+  longint unsigned bank_clocks_seen   = 0;
+  bit              bank_idle_before   = 0;
+  bit              bank_reset_failed  = 0;
+  bit              bank_idle_failed   = 0;
+  bit              bank_count_failed  = 0;
+
+  always @(negedge clk) begin
+    longint unsigned accesses;
+    bit              idle_now;
+    accesses = bank_read_count + longint'(bank_write_count);
+    idle_now = !test_mode && definitely_idle($realtime);
+    if (monitor_on) begin
+      // A slice in reset has no job and no resolve
+      if (!rst_n && core_reset_edges >= 4 && accesses != bank_accesses_seen && !bank_reset_failed) begin
+        fail("bank read or written in core reset");
+        bank_reset_failed = 1;
+      end
+      // With every tile written out, every slice gate is closed
+      if (idle_now && bank_idle_before && bank_clock_count != bank_clocks_seen
+          && !bank_idle_failed) begin
+        fail("bank clocked with no work in the unit");
+        bank_idle_failed = 1;
+      end
+      if (bank_counting && !bank_count_failed
+          && (bank_reads() > bank_reads_allowed || bank_writes() > bank_jobs)) begin
+        fail($sformatf("%0d bank reads and %0d writes, at most %0d and %0d expected",
+                       bank_reads(), bank_writes(), bank_reads_allowed, bank_jobs));
+        bank_count_failed = 1;
+      end
+    end
+    bank_accesses_seen = accesses;
+    bank_clocks_seen   = bank_clock_count;
+    bank_idle_before   = idle_now;
+  end
+
   // TIMES AWAY FROM EVERY CLOCK EDGE
   function automatic realtime edge_distance(realtime t);
     realtime phase;
@@ -223,6 +260,8 @@ module rop_tb;
     end
     last_reset_release_time = $realtime;
     refresh_pending         = 1;
+    if (core)
+      start_bank_count();
   endtask
 
   task automatic pulse_resets(bit core, bit ring, realtime length);
@@ -480,6 +519,12 @@ module rop_tb;
     if (status != status_word(1'b1, error_expected, tiles_done[15:0]))
       fail($sformatf("final STATUS 0x%08h, expected 0x%08h", status,
                      status_word(1'b1, error_expected, tiles_done[15:0])));
+    if (bank_counting && bank_writes() != bank_jobs)
+      fail($sformatf("%0d bank writes for %0d word jobs", bank_writes(), bank_jobs));
+    if (bank_counting && bank_reads() > bank_reads_allowed)
+      fail($sformatf("%0d bank reads, at most %0d expected", bank_reads(), bank_reads_allowed));
+    $display("NOTE banks since the last core reset: %0d writes for %0d word jobs, %0d reads of at most %0d",
+             bank_writes(), bank_jobs, bank_reads(), bank_reads_allowed);
     cycles(20);
     if (!frag_ready)
       fail("frag_ready low at the end of the run");
@@ -694,6 +739,18 @@ module rop_tb;
       send(quad_beat(4'd5, 4'd6, 3'd0, soft_colours(), 16'hFFFF));
     end
     send(tile_end_beat());
+
+    // Hits in slice 0 spread over two long tiles, so that one of them blends in
+    // buffer B after buffer A has finished its resolve
+    for (int t = 0; t < 2; t++) begin
+      send(tile_start_beat(2'd1));
+      for (int q = 0; q < 64; q++) begin
+        send(quad_beat((q % 2 == 0) ? 4'd0 : 4'd8, 4'd0, 3'(random_range(0, 7)), soft_colours(),
+                       random_coverage(50)));
+        pause(8);
+      end
+      send(tile_end_beat());
+    end
     finish_test();
   endtask
 
@@ -1167,6 +1224,40 @@ module rop_tb;
     wait_quiet();
   endtask
 
+  // Test mode opens every clock gate and takes both resets straight from their pins.
+  // Every gated register then loads at every edge, so the unit is reset before
+  // it returns to functional mode.
+  task automatic test_mode_resets();
+    bit [159:0]      quads [$];
+    longint unsigned accesses;
+    wait_quiet();
+    ring_drain();
+    cycles(40);
+
+    // idle with the gates open
+    wait_until(safe_time($realtime));
+    test_mode = 1'b1;
+    accesses  = bank_read_count + longint'(bank_write_count);
+    cycles(24);
+    if (bank_read_count + longint'(bank_write_count) != accesses)
+      fail("bank read or written by an idle unit in test mode");
+
+    // both resets from the pins, and functional mode again while they are held
+    assert_resets(1, 1);
+    wait_until($realtime + 40.0);
+    wait_until(safe_time($realtime));
+    test_mode = 1'b0;
+    wait_until($realtime + 40.0);
+    release_resets(1, 1);
+    ring_cycles(4);
+    program_descriptors();
+    program_random_states();
+    settle();
+    quads.delete();
+    random_quads(quads, 48, 60, 8'hFF);
+    send_tile(2'd1, quads);
+  endtask
+
   task automatic test_reset(bit core, bit ring);
     bit [159:0]  quads [$];
     int unsigned beats_before;
@@ -1271,6 +1362,7 @@ module rop_tb;
       quads.delete();
       random_quads(quads, 48, 60, 8'hFF);
       send_tile(2'd0, quads);
+      test_mode_resets();
     end
     finish_test();
   endtask

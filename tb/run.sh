@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/bench
+OUT=${ROP_BENCH_OUT:-build/bench}
 SRAM_MODEL=${ROP_SRAM_MODEL:-tb/fakeram7_128x64.v}
 mkdir -p "$OUT"
 if [ -z "${OBJCACHE:-}" ] && command -v ccache > /dev/null; then
