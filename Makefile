@@ -61,7 +61,7 @@ signoff-top: top-final signoff-slice
 
 measure:
 	$(MAKE) --no-print-directory -f scripts/measure.mk measure
-	$(MAKE) --no-print-directory -f scripts/sim.mk all
+	$(MAKE) --no-print-directory -f scripts/sim.mk scan-flush reset-four-state idle-power
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at three corners, netlist, extracted SPEF and the constraint set of the slice,
