@@ -1,7 +1,8 @@
 # Times in ps, capacitances in fF. The flow reads this file alone, at the functional periods and
 # with scan_en and test_mode free, so that repair covers functional and test paths together.
 # rop_top_func.sdc and rop_top_shift.sdc hold the two sign-off modes.
-if {![info exists shift_mode]} {
+set flow_constraints [expr {![info exists shift_mode]}]
+if {$flow_constraints} {
   set shift_mode 0
 }
 
@@ -118,6 +119,13 @@ set_output_delay -min 0 {*}$ring_clock $ring_scan_outputs
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay -max $test_control_budget -clock clk $test_controls
 set_input_delay -min 0 -clock clk $test_controls
+
+# Both are constants in every sign-off mode, so their own paths are never timed there. In the
+# flow they stay free for the hold repair of the scan paths, and a false path keeps repair from
+# building their trees to a functional cycle.
+if {$flow_constraints} {
+  set_false_path -from $test_controls
+}
 
 # RESETS
 # rst_n and ring_rst_n assert the reset synchronizers asynchronously and are released through
