@@ -23,8 +23,21 @@ slice_run = $(SLICE_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
 final: place
 	$(SLICE_ORFS) finish
+	$(MAKE) -f $(SLICE_ROOT)/flow/rop_slice.mk eco
 
-.PHONY: synth floorplan place final cts route ci-place abstract views final-views image check-place check-floorplan redo-floorplan redo-place clean-slice
+# Timing ECO on the routed slice in the functional sign-off mode, once: the
+# repaired database takes the place of 6_1_fill.odb and the final report and
+# GDS are written again
+eco:
+	test -f $(SLICE_RESULTS)/6_1_fill_pre_eco.odb || { \
+	  ECO_SDC=$(SLICE_ROOT)/constraints/rop_slice_func.sdc ECO_SETUP_MARGIN=8 \
+	    $(call slice_run,$(SLICE_ROOT)/flow/common/eco.tcl,eco) && \
+	  $(call slice_run,$(SLICE_ROOT)/flow/common/eco_apply.tcl,eco_apply) && \
+	  cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_pre_eco.odb && \
+	  mv $(SLICE_RESULTS)/6_1_fill_eco.odb $(SLICE_RESULTS)/6_1_fill.odb; }
+	$(SLICE_ORFS) finish
+
+.PHONY: synth floorplan place final eco cts route ci-place abstract views final-views image check-place check-floorplan redo-floorplan redo-place clean-slice
 
 synth:
 	$(SLICE_ORFS) synth
@@ -80,10 +93,11 @@ check-place:
 	  $(SLICE_ROOT)/flow/common/check_sdc_log.sh $(SLICE_LOGS)/check_place_$$sdc.log || exit 1; \
 	done
 
-# Picture of the placed slice for the run records
+# Picture of the slice for the run records, placed or at another stage
+IMAGE_STAGE ?= 3_place
 image: place
 	mkdir -p $(SLICE_BUILD)/images
-	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_DEF=$(SLICE_BUILD)/images/rop_slice_$(SLICE_VARIANT).def \
+	IMAGE_ODB=$(SLICE_RESULTS)/$(IMAGE_STAGE).odb IMAGE_DEF=$(SLICE_BUILD)/images/rop_slice_$(SLICE_VARIANT).def \
 	  $(call slice_run,$(SLICE_ROOT)/flow/common/write_def.tcl,image_def)
 	lefs="$$($(SLICE_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
 	klayout -zz -r $(SLICE_ROOT)/flow/common/layout_image.py -rd lefs="$$lefs" \

@@ -81,9 +81,10 @@ check-floorplan:
 	  $(call top_run,$(PROJECT_DIR)/scripts/check_top_floorplan.tcl,check_top_floorplan)
 
 # Picture of the placed top for the run records
+IMAGE_STAGE ?= 3_place
 image:
 	mkdir -p $(TOP_WORK)/images
-	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_DEF=$(TOP_WORK)/images/rop_top_$(TOP_VARIANT).def \
+	IMAGE_ODB=$(TOP_RESULTS)/$(IMAGE_STAGE).odb IMAGE_DEF=$(TOP_WORK)/images/rop_top_$(TOP_VARIANT).def \
 	  $(call top_run,$(PROJECT_DIR)/flow/common/write_def.tcl,image_def)
 	lefs="$$($(TOP_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
 	klayout -zz -r $(PROJECT_DIR)/flow/common/layout_image.py -rd lefs="$$lefs" \

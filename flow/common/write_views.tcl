@@ -17,7 +17,11 @@ read_sdc $::env(VIEW_SDC)
 
 # Routed wires are extracted, placed ones estimated
 if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "extract"} {
+  # The timer sees extracted parasitics only once they are read back
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_SUFFIX).spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

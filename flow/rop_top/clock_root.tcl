@@ -1,14 +1,15 @@
 # CLOCK ROOT AND SLICE BRANCHES
 
-# The eight slice gates stand beside the clock root. The tree builder would
-# balance every top register against the slices' inner insertion delay
-# through the gates, and put 900 ps into the top's tree. The gates are
-# therefore taken off the clock while it builds the top's own tree
-# (clock_root_detach, PRE_CTS_TCL). Afterwards (clock_root_attach,
-# POST_CTS_TCL) a root buffer at the clock pin drives the gates and the top's
-# tree, each gate drives its slice over a line of buffers along the strip and
-# the channels, the lines are padded to the latest slice, and whichever side
-# is early, the top's tree or the slices, gets a delay line at the root.
+# The tree builder would balance every top register against the slices'
+# inner insertion delay through the slice gates, and put 900 ps into the
+# top's tree. The gates are therefore taken off the clock while it builds the
+# top's own tree (clock_root_detach, PRE_CTS_TCL). Afterwards
+# (clock_root_attach, POST_CTS_TCL) a root buffer drives the top's tree and a
+# line of buffers to each slice. Each gate stands at the end of its line, at
+# the slice pin or the channel mouth, because busy leaves a slice about
+# 550 ps after its clock pin and cannot reach a gate at the root within the
+# cycle. The lines are padded to the latest slice, and whichever side is
+# early, the top's tree or the slices, gets a delay line at the root.
 
 proc clock_root_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -123,34 +124,30 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
   set slice_mouth {4 0 5 1 6 1 7 2}
   set lane_y [expr {$strip_top - 3.0}]
 
-  # Line of buffers from each gate to its slice's clock pin
+  # Each gate moves to the end of its line in the strip: under its slice's
+  # pin for the lower row, at the channel mouth for the upper row. The line
+  # of buffers from the root reaches its clock input, and one buffer beside
+  # the gate drives the slice pin.
   foreach name $::clock_root_gates {
     regexp {u_slice_gate([0-7])} $name -> slice
     set gate [$block findInst $name]
-    set gclk [$gate findITerm GCLK]
-    set net [$gclk getNet]
     set pin_iterm [[$block findInst u_slice$slice] findITerm clk]
-    lassign [clock_root_xy $gclk] sx sy
     lassign [clock_root_xy $pin_iterm] tx ty
     if {$slice < 4} {
-      set corners [list [list $sx $sy] [list $sx $lane_y] [list $tx $lane_y] [list $tx $ty]]
+      set end [list $tx $lane_y]
     } else {
-      set mx [dict get $mouths [dict get $slice_mouth $slice]]
-      set corners [list [list $sx $sy] [list $sx $lane_y] [list $mx $lane_y] [list $mx $row_gap] [list $tx $row_gap] [list $tx $ty]]
+      set end [list [dict get $mouths [dict get $slice_mouth $slice]] $lane_y]
     }
-    # Channels and the row gap hold no cells, so the last buffer of an upper
-    # slice's line stands at its channel mouth and drives the rest
-    set points {}
-    foreach point [clock_root_points $corners $step] {
-      if {[lindex $point 1] < $strip_top - 1.0} {
-        lappend points $point
-      }
-    }
-    if {$slice >= 4} {
-      lappend points [list $mx $lane_y]
-    }
-    dict set line_end $slice [expr {[llength $points] ? [lindex $points end] : [list $sx $sy]}]
-    clock_root_line [string map {\\ {}} [$net getName]] [list u_slice$slice/clk] $points $buffer_cell clock_slice$slice
+    set corners [list [list $gate_x $gate_y] [list $gate_x $lane_y] $end]
+    set points [clock_root_points $corners $step]
+    dict set line_end $slice $end
+    lassign $end ex ey
+    $gate setLocation [clock_root_um $ex] [clock_root_um [expr {$ey - 2.0}]]
+    $gate setPlacementStatus PLACED
+    clock_root_line $root_net [list [string map {\\ {}} $name]/CLK] $points $buffer_cell clock_line$slice
+    set gclk [$gate findITerm GCLK]
+    clock_root_line [string map {\\ {}} [[$gclk getNet] getName]] [list u_slice$slice/clk] \
+      [list [list $ex [expr {$ey + 1.0}]]] $buffer_cell clock_slice$slice
   }
   detailed_placement
   estimate_parasitics -placement
@@ -169,8 +166,9 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
       }
     }
     if {$latest - $earliest < 2 * $tolerance || $pads >= 64} break
-    set pin_iterm [[$block findInst u_slice$early_slice] findITerm clk]
-    clock_root_line [string map {\\ {}} [[$pin_iterm getNet] getName]] [list u_slice$early_slice/clk] \
+    set gate_name u_slice_gate$early_slice/u_icg
+    set clk_iterm [[$block findInst $gate_name] findITerm CLK]
+    clock_root_line [string map {\\ {}} [[$clk_iterm getNet] getName]] [list $gate_name/CLK] \
       [list [dict get $line_end $early_slice]] $delay_cell clock_pad${early_slice}_$pads
     estimate_parasitics -placement
     incr pads
@@ -185,8 +183,11 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
   set slice_mean [expr {$slice_mean + $inner_ps}]
   set top_loads $root_loads
   set gate_pins {}
-  foreach name $::clock_root_gates {
-    lappend gate_pins [string map {\\ {}} $name]/CLK
+  foreach iterm [[$block findNet $root_net] getITerms] {
+    set pin_name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin_name ni $top_loads} {
+      lappend gate_pins $pin_name
+    }
   }
   set top_net $root_net
   set slice_net $root_net
@@ -203,6 +204,13 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
     }
     estimate_parasitics -placement
     incr delays
+  }
+
+  # The lines, pads and delays are clock nets for the router's layers
+  foreach net [$block getNets] {
+    if {[string match clock_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
   }
   detailed_placement
   estimate_parasitics -placement

@@ -1,0 +1,97 @@
+# TIMING ECO ON THE ROUTED DATABASE
+
+# Setup is repaired in the sign-off mode on parasitics extracted in this
+# session, by threshold-voltage swaps alone. The flavours of a cell share
+# their footprint and pins, so every wire stays as routed and only the GDS
+# is written again. Rerouting the changed nets after resizing broke the
+# routed database, so a change of footprint or place stops the ECO.
+# Extraction drops the router's patches from the database in memory, so
+# this session only writes the swaps, and eco_apply.tcl makes them on a
+# fresh copy.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# Extracted parasitics reach the timer only through a SPEF, the same file
+# for both corners
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set before {}
+set before_master {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
+}
+
+# Cells on the worst path take the SLVT flavour, one path at a time
+proc eco_swap_worst {margin} {
+  set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$end eq "" || [get_property $end slack] >= $margin} {
+    return 0
+  }
+  set cells {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL"} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  foreach inst [dict values $cells] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
+set swaps 0
+for {set round 0} {$round < 200} {incr round} {
+  set count [eco_swap_worst $::env(ECO_SETUP_MARGIN)]
+  if {$count == 0} break
+  incr swaps $count
+}
+utl::info FLW 9804 "ECO: $swaps cells swapped to SLVT in $round rounds"
+
+# Only flavours may have changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 9801 "ECO added $name"
+  }
+  if {[dict get $before $name] ne [list [[$inst getMaster] getWidth] [$inst getLocation] [$inst getOrient]]} {
+    utl::error FLW 9802 "ECO changed the footprint or place of $name"
+  }
+}
+if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 9803 "ECO removed cells"
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+set out [open $::env(RESULTS_DIR)/eco_swaps.tcl w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict get $before_master $name] ne $master} {
+    puts $out [list $name $master]
+  }
+}
+close $out
