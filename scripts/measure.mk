@@ -67,9 +67,9 @@ comma := ,
 
 # TARGETS
 
-.PHONY: measure flat-timing core-skew slvt-share slice-utilization channels dev-views self-test
+.PHONY: measure flat-timing core-skew budgets slvt-share slice-utilization channels dev-views self-test
 
-measure: flat-timing core-skew slvt-share slice-utilization channels
+measure: flat-timing core-skew budgets slvt-share slice-utilization channels
 
 # FLAT TIMING
 
@@ -102,6 +102,19 @@ SKEW_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(SKEW_MODE)_$(corn
 core-skew: $(addsuffix /session.csv,$(SKEW_SESSIONS))
 	$(TCLSH) $(MEASURE_SCRIPTS)/core_skew.tcl --limit $(CORE_SKEW_LIMIT_PS) --slices "$(FLAT_SLICES)" \
 	  --out $(FLAT_OUT)/skew $(SKEW_SESSIONS)
+
+# PORT BUDGETS
+
+# The new slice budget keeps this margin over the top's worst need. Naming the budget record in
+# BUDGET_RECORD rewrites its generated part.
+BUDGET_MARGIN_PS ?= 30
+BUDGET_OUT       ?= $(MEASURE_OUT)/budgets
+BUDGET_RECORD    ?=
+
+budgets: $(addsuffix /session.csv,$(FLAT_SESSIONS))
+	$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) \
+	  --parasitics $(FLAT_PARASITICS) --out $(BUDGET_OUT) $(if $(BUDGET_RECORD),--record $(BUDGET_RECORD)) \
+	  $(FLAT_SESSIONS)
 
 # LAYOUT FIGURES
 
@@ -180,6 +193,9 @@ self-test:
 	@$(call expect_failure,core_skew,core skew across both levels,$(TCLSH) $(MEASURE_SCRIPTS)/core_skew.tcl \
 	  --limit $(CORE_SKEW_LIMIT_PS) --slices "$(FLAT_SLICES)" --out $(SELF_TEST_OUT)/core_skew \
 	  $(SELF_TEST_CASES)/core_skew/func_SS)
+	@$(call expect_failure,budgets,has no ports of u_slice7,$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl \
+	  --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) --out $(SELF_TEST_OUT)/budgets \
+	  $(SELF_TEST_CASES)/budgets/func_SS $(SELF_TEST_CASES)/budgets/func_FF)
 	@$(call expect_failure,slvt_share,rop_slice: SLVT share,$(SELF_TEST_MAKE) slvt-share $(SELF_TEST_ODBS))
 	@$(call expect_failure,slice_aspect,has an aspect of,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
 	@$(call expect_failure,slice_start,slice starting utilization,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))

@@ -240,6 +240,103 @@ foreach {check side} {setup max hold min} {
 }
 close $timing
 
+# SLICE PORTS
+
+# A hierarchical pin has no timing vertex, so every slice port is timed at the slice's own cells on
+# its net: the loads of an input, the driver of an output. The short wire between the pin and that
+# cell is counted on the top's side.
+step "Slice ports"
+
+# Latest and earliest arrival, and setup and hold required time, over both edges of a leaf pin
+proc pin_times {pin} {
+  set times {}
+  foreach side {max min} {
+    set arrivals {}
+    set requireds {}
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      set slack [get_property $pin slack_${side}_$edge]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        continue
+      }
+      lappend arrivals $arrival
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        lappend requireds [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+      }
+    }
+    set other [expr {$side eq "max" ? "min" : "max"}]
+    dict set times arrival_$side [expr {[llength $arrivals] ? [tcl::mathfunc::$side {*}$arrivals] : ""}]
+    dict set times required_$side [expr {[llength $requireds] ? [tcl::mathfunc::$other {*}$requireds] : ""}]
+  }
+  dict set times slew [get_property $pin slew_max]
+  return $times
+}
+
+set port_table [open $out/ports.csv w]
+csv_row $port_table slice port direction pin cells arrival_max_ps arrival_min_ps required_max_ps required_min_ps \
+  slew_ps load_ff
+set port_rows 0
+foreach slice $slices {
+  set boundary [lmap pin [get_pins $slice/*] {list [get_full_name $pin] $pin}]
+  foreach entry [lsort -dictionary -index 0 $boundary] {
+    lassign $entry name hierarchical
+    set port [string range $name [string length $slice/] end]
+    set direction [get_property $hierarchical direction]
+    if {$port eq "clk"} {
+      continue
+    }
+
+    set port_cells {}
+    set connected [$hierarchical connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_leaf] && [string match $slice/* [get_full_name $other]]
+          && [get_property $other direction] eq ($direction eq "input" ? "input" : "output")} {
+        lappend port_cells $other
+      }
+    }
+    $connected finish
+
+    # Worst of each figure over the cells, named by the one with the latest arrival
+    set port_worst {arrival_max {} arrival_min {} required_max {} required_min {} slew {}}
+    set named ""
+    set latest ""
+    foreach cell $port_cells {
+      set times [pin_times $cell]
+      foreach {key pick} {arrival_max max arrival_min min required_max min required_min max slew max} {
+        set value [dict get $times $key]
+        set held [dict get $port_worst $key]
+        if {$value ne "" && ($held eq "" || [tcl::mathfunc::$pick $value $held] == $value)} {
+          dict set port_worst $key $value
+        }
+      }
+      set arrival [dict get $times arrival_max]
+      if {$named eq "" || ($arrival ne "" && ($latest eq "" || $arrival > $latest))} {
+        set named $cell
+        set latest $arrival
+      }
+    }
+
+    # Total capacitance on the net of an output's driver, slice wire and top included
+    set load ""
+    if {$direction ne "input" && [llength $port_cells] == 1} {
+      with_output_to_variable net_report [list report_net -digits 2 [get_full_name [$named net]]]
+      if {[regexp -line {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+        set load [format %.1f [expr {$high eq "" ? $low : max($low, $high)}]]
+      }
+    }
+
+    set figures [lmap key {arrival_max arrival_min required_max required_min slew} {
+      set value [dict get $port_worst $key]
+      expr {$value eq "" ? "none" : [ps $value]}
+    }]
+    set cell_name [expr {$named eq "" ? "" : [get_full_name $named]}]
+    csv_row $port_table $slice $port $direction $cell_name [llength $port_cells] {*}$figures $load
+    incr port_rows
+  }
+}
+close $port_table
+
 # CLOCK ARRIVALS
 
 step "Clock arrivals"
@@ -314,6 +411,8 @@ csv_row $session cells $cells
 csv_row $session physical_only $physical
 csv_row $session unannotated [llength $unannotated]
 csv_row $session falling_edge_registers $falling
+csv_row $session clk_period_ps [ps [get_property [get_clocks clk] period]]
+csv_row $session slice_ports $port_rows
 csv_row $session status complete
 close $session
 

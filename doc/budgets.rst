@@ -1,0 +1,586 @@
+Slice port budgets
+==================
+
+The eight ``rop_slice`` instances, ``u_slice0`` to ``u_slice7``, sit in two
+rows above the top strip, and every one of them is timed under the same slice
+constraint set. Each slice port therefore has one budget that must hold in all
+eight places, from the lower-row slices whose pins drop straight into the
+strip to ``u_slice5`` and ``u_slice6``, which share channel 12. The clock of
+each slice runs from the core clock root along a line of buffers to its own
+gate at the slice pin or channel mouth, and the top's tree is delayed at the
+root until its registers see the edge with the slices' registers.
+
+A budget is an external delay in ps, counted from the mean clock arrival at
+the slice's own registers, as the slice constraint set and the sign-off port
+entries count it. The first budget was set from the floorplan before any
+layout existed (Velar-ROP specification, Timing budgets). Once both levels
+are routed and extracted, we time the whole design flat, measure what the top
+really takes at each port in each of the eight places, and set the budget
+once more from that run. This note keeps both budgets and the instance that
+set each figure.
+
+Port groups
+-----------
+
+Ports that run between the same logic in the top and the slice share one
+group and one budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Direction
+     - End in the top
+     - First budget, min / max
+   * - Quad link
+     - ``q_valid``, ``q_data``
+     - in
+     - link stage at the channel mouth
+     - 0 / 400 ps
+   * - Credit
+     - ``q_credit``
+     - out
+     - distributor credit count
+     - 0 / 400 ps
+   * - Resolve link
+     - ``r_valid``, ``r_data``
+     - out
+     - receive FIFO
+     - 0 / 400 ps
+   * - Resolve ready
+     - ``r_ready``
+     - in
+     - receive FIFO
+     - 0 / 400 ps
+   * - Reset
+     - ``rst_n``
+     - in
+     - link-stage reset register
+     - 0 / 400 ps
+   * - Busy
+     - ``busy``
+     - out
+     - enable of the slice clock gate at the line end
+     - 0 / 600 ps
+   * - Scan, func mode
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - top scan ports, wired straight through
+     - 0 / 400 ps
+   * - Scan, shift mode
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - top scan ports, wired straight through
+     - 0 / 2500 ps
+
+The scan ports are timed in both modes. The scan flops keep their setup and
+hold checks on SI while ``scan_en`` is low, so in ``func`` the scan ports
+take the same 400 ps as the link ports. In ``shift`` every port has 2.5 ns,
+and we judge the scan ports only. ``test_mode`` and ``scan_en`` are held by
+case analysis in both modes, so they have no timed path and keep their first
+budget.
+
+Reference and windows
+---------------------
+
+For every port, instance and corner the flat run gives arrival and required
+times at the slice's side of the port. We subtract the slice's reference M
+from each and turn it into an external delay, the number that
+``set_input_delay`` or ``set_output_delay`` would carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Input
+     - Output
+     - Rule for the budget
+   * - Top's latest
+     - A\ :sub:`max` - M
+     - T - U\ :sub:`setup` - (R\ :sub:`max` - M)
+     - maximum at least this
+   * - Top's earliest
+     - A\ :sub:`min` - M
+     - U\ :sub:`hold` - (R\ :sub:`min` - M)
+     - minimum at most this
+   * - Slice's setup limit
+     - R\ :sub:`max` - M
+     - T - U\ :sub:`setup` - (A\ :sub:`max` - M)
+     - maximum at most this
+   * - Slice's hold limit
+     - R\ :sub:`min` - M
+     - U\ :sub:`hold` - (A\ :sub:`min` - M)
+     - minimum at least this
+
+Here A and R are the arrival and required times at the slice's cells on the
+port net, M is the slice's mean register clock arrival, T is the period
+(943 ps in ``func``, 10 ns in ``shift``) and U the clock uncertainty (28 ps
+for setup, 8 ps for hold). For an input the top launches the data and the
+slice captures it. For an output it is the other way round.
+
+Each port and instance thus has a window for the budget's maximum, from the
+top's latest figure to the slice's setup limit, and one for its minimum, from
+the slice's hold limit to the top's earliest figure. The width of a window is
+the flat slack through the port. The budget cuts it into the slack left to
+the top and the slack left to the slice, and the worst of each over the
+group, the eight instances and both corners is what the record gives.
+
+Measurement
+-----------
+
+* The figures come from our own flat timing sessions of ``rop_top`` with all
+  eight slices: both levels' final netlists, each level's extracted SPEF (the
+  slice's read under every instance), the top's constraints of each mode, and
+  5% OCV. We read SS and FF for every figure and keep the worst, because the
+  slice is signed off at both corners under the one set.
+* OpenSTA has no timing node on a hierarchical pin. Each port is therefore
+  timed at the slice's own cells on its net, the loads of an input and the
+  driver of an output. Most of them are the port buffers beside the pins.
+  Where a hold buffer comes first, the wire up to it counts against the top.
+* M is found as the constraint set finds it, the mean over the slice's
+  ``clk`` registers of the midpoint between early and late clock arrival.
+  SRAM clock pins are left out, as in sign-off. The constraint set refers to
+  the one register nearest that mean, a few ps away from it.
+* Period and uncertainty are read from the sessions themselves.
+* The slice constraint set drives every input with a BUFx2 and loads every
+  output with 5 fF. The record also gives the worst slew at the slice's cells
+  on the port nets and the worst total load on its output drivers, so that
+  these two models can be checked against the real neighbours.
+
+Rebudget
+--------
+
+The new budget of a group follows what the top takes, plus a margin, and
+leaves the rest to the slice:
+
+* maximum: the top's latest figure over the group plus the margin, rounded
+  up to 10 ps
+* minimum: the top's earliest figure minus the margin, rounded down to 10 ps
+
+We keep a margin of 30 ps, about 3% of the period. It covers the few ps
+between the reference register and the mean, the short wire from the pin to
+the slice's cell, and a later top ECO on these nets (a resized driver or an
+added hold buffer, 10 to 20 ps at SS) without a further rebudget.
+
+The slice's slack under the new budget is what its own sign-off will see,
+except for the difference between the BUFx2 driver and 5 fF load of the
+constraint set and the real ones. Where the top's latest figure plus the
+margin passes the slice's setup limit, no budget closes both sides, and the
+record shows the negative slack on the slice's side. The top or the slice
+must then change, and the budget is not moved to hide it.
+
+Note that the port which takes most from the top sets the budget of its
+whole group. A port with a short path on the top's side but a long one in
+the slice can then show negative slack under the group's budget although
+its own window is open. Such a case is closed in the slice or the top, or
+the port gets a group of its own.
+
+The new budget replaces the group's delays in the slice constraint set and
+the port entries of the slice's sign-off setup. Both levels and the flat run
+are then timed again.
+
+Record
+------
+
+.. BEGIN GENERATED by scripts/measure/budgets.tcl, do not edit by hand
+
+Run
+~~~
+
+Flat sessions func_FF, func_SS of 2026-12-24 07:57 UTC, with parasitics estimated from placement, on build/measure/budgets/dev_cts/rop_top.v, build/measure/budgets/dev_cts/rop_slice.v, build/measure/budgets/dev_cts/rop_top.spef, build/measure/budgets/dev_cts/rop_slice.spef.
+The margin is 30 ps.
+
+These are development figures, not a measurement of the final layout. The new budget below is not adopted.
+
+Budgets by group
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First budget, min / max
+     - Top's latest
+     - Set by
+     - Top's earliest
+     - Set by
+     - New budget, min / max
+   * - Quad link
+     - 0 / 400
+     - +470
+     - u_slice6, SS, q_data[154]
+     - +9
+     - u_slice4, FF, q_data[45]
+     - -30 / 500
+   * - Credit
+     - 0 / 400
+     - +249
+     - u_slice6, SS
+     - -50
+     - u_slice0, SS
+     - -90 / 280
+   * - Resolve link
+     - 0 / 400
+     - +401
+     - u_slice4, SS
+     - -48
+     - u_slice3, SS, r_data[9]
+     - -80 / 440
+   * - Resolve ready
+     - 0 / 400
+     - +283
+     - u_slice4, SS
+     - +40
+     - u_slice7, FF
+     - 10 / 320
+   * - Reset
+     - 0 / 400
+     - +312
+     - u_slice4, SS
+     - +45
+     - u_slice1, FF
+     - 10 / 350
+   * - Busy
+     - 0 / 600
+     - +640
+     - u_slice5, SS
+     - -16
+     - u_slice1, FF
+     - -50 / 670
+   * - Scan, func mode
+     - 0 / 400
+     - +640
+     - u_slice6, SS, scan_in[0]
+     - +26
+     - u_slice3, FF, scan_out[0]
+     - -10 / 670
+   * - Scan, shift mode
+     - 0 / 2500
+     - not timed
+     -
+     -
+     -
+     -
+
+Slack that each budget leaves, worst over the group, the instances and both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget
+     - Top, setup
+     - Top, hold
+     - Slice, setup
+     - Slice, hold
+   * - Quad link
+     - First
+     - -70
+     - +9
+     - +102
+     - +7
+   * - Quad link
+     - New
+     - +30
+     - +39
+     - +2
+     - -23
+   * - Credit
+     - First
+     - +151
+     - -50
+     - +290
+     - +49
+   * - Credit
+     - New
+     - +31
+     - +40
+     - +410
+     - -41
+   * - Resolve link
+     - First
+     - -1
+     - -48
+     - +297
+     - +18
+   * - Resolve link
+     - New
+     - +39
+     - +32
+     - +257
+     - -62
+   * - Resolve ready
+     - First
+     - +117
+     - +40
+     - +33
+     - +68
+   * - Resolve ready
+     - New
+     - +37
+     - +30
+     - +113
+     - +78
+   * - Reset
+     - First
+     - +88
+     - +45
+     - +23
+     - +32
+   * - Reset
+     - New
+     - +38
+     - +35
+     - +73
+     - +42
+   * - Busy
+     - First
+     - -40
+     - -16
+     - +1
+     - +46
+   * - Busy
+     - New
+     - +30
+     - +34
+     - -69
+     - -4
+   * - Scan, func mode
+     - First
+     - -240
+     - +26
+     - +252
+     - +18
+   * - Scan, func mode
+     - New
+     - +30
+     - +36
+     - -18
+     - +8
+
+The slice's own side of the window, the budget at which the slice's worst path through the group has zero slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - Slice's limit
+     - Set by
+     - Port
+   * - Quad link
+     - setup
+     - +502
+     - u_slice5, SS
+     - q_valid
+   * - Quad link
+     - hold
+     - -7
+     - u_slice6, FF, q_data[1]
+     - q_data
+   * - Credit
+     - setup
+     - +690
+     - u_slice2, SS
+     - q_credit
+   * - Credit
+     - hold
+     - -49
+     - u_slice4, FF
+     - q_credit
+   * - Resolve link
+     - setup
+     - +697
+     - u_slice1, SS
+     - r_valid
+   * - Resolve link
+     - hold
+     - -18
+     - u_slice4, FF, r_data[2]
+     - r_data
+   * - Resolve ready
+     - setup
+     - +433
+     - u_slice5, SS
+     - r_ready
+   * - Resolve ready
+     - hold
+     - -68
+     - u_slice0, FF
+     - r_ready
+   * - Reset
+     - setup
+     - +423
+     - u_slice4, SS
+     - rst_n
+   * - Reset
+     - hold
+     - -32
+     - u_slice1, FF
+     - rst_n
+   * - Busy
+     - setup
+     - +601
+     - u_slice5, SS
+     - busy
+   * - Busy
+     - hold
+     - -46
+     - u_slice4, FF
+     - busy
+   * - Scan, func mode
+     - setup
+     - +652
+     - u_slice3, SS, scan_out[0]
+     - scan_out
+   * - Scan, func mode
+     - hold
+     - -18
+     - u_slice4, FF, scan_in[3]
+     - scan_in
+
+Figures by port
+~~~~~~~~~~~~~~~
+
+Inputs, arrival at the slice pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Latest
+     - Set by
+     - Earliest
+     - Set by
+   * - ``q_valid``
+     - func
+     - +271
+     - u_slice7, SS
+     - +46
+     - u_slice1, FF
+   * - ``q_data``
+     - func
+     - +470
+     - u_slice6, SS, q_data[154]
+     - +9
+     - u_slice4, FF, q_data[45]
+   * - ``r_ready``
+     - func
+     - +283
+     - u_slice4, SS
+     - +40
+     - u_slice7, FF
+   * - ``rst_n``
+     - func
+     - +312
+     - u_slice4, SS
+     - +45
+     - u_slice1, FF
+   * - ``scan_in``
+     - func
+     - +640
+     - u_slice6, SS, scan_in[0]
+     - +38
+     - u_slice0, FF, scan_in[2]
+
+Outputs, required time at the slice pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Setup
+     - Set by
+     - Hold
+     - Set by
+   * - ``q_credit``
+     - func
+     - +666
+     - u_slice6, SS
+     - +58
+     - u_slice0, SS
+   * - ``r_valid``
+     - func
+     - +514
+     - u_slice4, SS
+     - +55
+     - u_slice2, SS
+   * - ``r_data``
+     - func
+     - +694
+     - u_slice4, SS, r_data[46]
+     - +56
+     - u_slice3, SS, r_data[9]
+   * - ``busy``
+     - func
+     - +275
+     - u_slice5, SS
+     - +24
+     - u_slice1, FF
+   * - ``scan_out``
+     - func
+     - +358
+     - u_slice5, SS, scan_out[1]
+     - -18
+     - u_slice3, FF, scan_out[0]
+
+Slew at the slice's cells on the port nets and total load on its output drivers, worst in each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slew, ps
+     - Set by
+     - Load, fF
+     - Set by
+   * - Quad link
+     - 311
+     - u_slice6, SS, q_data[129]
+     -
+     -
+   * - Credit
+     - 52
+     - u_slice2, SS
+     - 7.6
+     - u_slice2, FF
+   * - Resolve link
+     - 138
+     - u_slice5, SS, r_data[57]
+     - 21.3
+     - u_slice5, FF, r_data[57]
+   * - Resolve ready
+     - 183
+     - u_slice5, SS
+     -
+     -
+   * - Reset
+     - 318
+     - u_slice4, SS
+     -
+     -
+   * - Busy
+     - 140
+     - u_slice5, SS
+     - 25.4
+     - u_slice5, FF
+   * - Scan, func mode
+     - 72
+     - u_slice3, SS, scan_out[2]
+     - 8.6
+     - u_slice3, FF, scan_out[2]
+
+Ports with no timed path in their mode:
+
+* Quad link: ``q_data[155]``, ``q_data[156]``, ``q_data[157]``
+
+Session shift_SS is left out: no clock reaches any clk register of u_slice0, u_slice1, u_slice2, u_slice3, u_slice4, u_slice5, u_slice6, u_slice7.
+
+Session shift_FF is left out: no clock reaches any clk register of u_slice0, u_slice1, u_slice2, u_slice3, u_slice4, u_slice5, u_slice6, u_slice7.
+
+No shift session was usable, so the scan chains in shift mode are not measured.
+
+.. END GENERATED
