@@ -3,8 +3,10 @@ Velar-ROP runs
 
 One row for each run that decided something, failed ones too. Timing is at
 SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM view, the
-uncertainty, scan flops and clock gates, on placement parasitics and ideal
-clocks, since no clock tree is built yet. Hold is at FF on ideal clocks. The
+uncertainty, scan flops and clock gates. Up to placement it rests on
+placement parasitics and ideal clocks, after the tree on propagated clocks,
+and for routed runs on extracted parasitics as sign-off reads them. Hold is
+at FF. The
 SRAM rests on its typical-only view, so every figure is an estimate.
 
 .. list-table::
@@ -106,6 +108,70 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      -
      - not routed
      - die 553.968 x 222.480 um, 20,253 top cells
+   * - rop_slice route 1 (tree, route, GDS)
+     - GDS, whole sign-off: slack failed by 2.6 ps
+     - -2.6 ps (sign-off, func SS)
+     - -2.6 ps
+     - +10.7 ps (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 57.9%
+   * - rop_slice ECO 1 (21 VT swaps)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +8.3 ps (ECO timer, func SS)
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 57.9%
+   * - rop_top place 5 (slice views of route 1)
+     - detailed placement
+     - +27.4 ps
+     - 0
+     - +14.0 ps
+     -
+     - not routed
+     -
+   * - rop_top tree 1 (stock tree)
+     - clock tree, stopped
+     - -842.9 ps
+     -
+     - -123.3 ps
+     -
+     -
+     -
+   * - rop_top place 6 (plain channels)
+     - failed: global placement diverged, then -987 ps
+     - -986.8 ps
+     -
+     - +9.9 ps
+     -
+     -
+     -
+   * - rop_top place 7 (test controls false in the flow)
+     - detailed placement
+     - +32.9 ps
+     - 0
+     - +14.1 ps
+     -
+     - not routed
+     -
+   * - rop_top tree 2, 3 (gates at the root)
+     - clock tree and repair, stopped
+     - -99.8 ps, -146.6 ps
+     -
+     - +10.0 ps
+     -
+     -
+     -
+   * - rop_top tree 4 (gates at the line ends)
+     - clock tree and repair
+     - -9.0 ps
+     -
+     - +9.2 ps
+     -
+     -
+     -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -18,8 +18,8 @@ SIM_TOP_SPEF      ?=
 else
 SIM_SLICE_NETLIST ?= build/signoff/rop_slice/layout/final.v
 SIM_TOP_NETLIST   ?= build/signoff/rop_top/layout/final.v
-SIM_SLICE_SPEF    ?= build/signoff/rop_slice/parasitics/typical.spef
-SIM_TOP_SPEF      ?= build/signoff/rop_top/parasitics/typical.spef
+SIM_SLICE_SPEF    ?= build/signoff/rop_slice/parasitics/TT.spef
+SIM_TOP_SPEF      ?= build/signoff/rop_top/parasitics/TT.spef
 endif
 
 SIM_SCAN_DIR  ?= $(SIM_OUT)/$(SIM_STAGE)/scan
