@@ -9,8 +9,10 @@ fixed. A change to the architecture after the plan was reviewed the same way
 (second review), and one more fault turned up in our own work afterwards.
 
 Each row names the testbench run or sign-off check that must cover it. The
-result column gives the state at the first RTL: every bench run passes on
-the RTL, and the gate-level runs come with the final netlists.
+result column gives the state at the RTL freeze: every bench run passes on
+the RTL, and on the slice's synthesized and final netlists with the rest of
+the unit as RTL (sign-off gatesim check of rop_slice). The top's netlists
+are not run yet.
 
 First review
 ------------
@@ -35,7 +37,7 @@ First review
        is at edge 3 and the last write at edge 12, and latency is measured
        at the last covered word.
      - latency
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R2
      - A one-stage blend takes about 1.4 ns in LVT and 1.15 ns in SLVT at SS,
        against 0.915 ns.
@@ -53,7 +55,7 @@ First review
      - A node serves only a flit with hop 0 and the acknowledge bit clear,
        and sets the acknowledge bit on it.
      - ring with flits of hop 0, hop 1 and already acknowledged
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R4
      - The slice never received the clear colour or the format. Resolve read
        words that no job had written (stale, or unknown after power-up), and
@@ -64,7 +66,7 @@ First review
        each buffer. Resolve puts the clear colour in place of invalid words.
        The forward compare includes the buffer bit.
      - formats, one_slice, same_pixel
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R5
      - The write-out bound left out quads held in the distributor, link and
        receive registers. Eight quads of one slice ahead of a tile end gave
@@ -74,7 +76,7 @@ First review
        to six, which gives 317 cycles.
      - workload, and one_slice with the last quads of a tile all to one
        slice
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R6
      - The slice gate closed with a beat in the receive register, because
        ``busy`` left it out and no beat was waiting on the link. A lone tile
@@ -84,7 +86,7 @@ First review
        link transfer holds the gate open for the next cycle.
      - one_slice with lone tile start, tile end and configuration beats
        into idle slices
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R7
      - The ring has no flow control. With the distributor blocked behind a
        full slice, blend-state writes filled the crossing FIFO and the ninth
@@ -97,7 +99,7 @@ First review
        unserved.
      - ring with writes while write-out stalls the slices, and reset_ring
        with flits arriving during the reset
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R8
      - A core reset alone in mid-burst left the AXI slave waiting for beats,
        and the old burst took the next tile's first beats and stale write
@@ -107,14 +109,14 @@ First review
        the core. The interface specification and the integration notes say
        so.
      - reset_core with the bench slave on ``rst_n``, and axi
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R9
      - RGB10A2 taken from the raw 10-bit sum wrote white as 1020 instead of
        1023.
      - medium
      - The sum s is scaled as s + ((3s + 512) >> 10).
      - formats with full-scale and mid-scale samples
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - R10
      - A quad directly followed by a rewrite of its own blend state could be
        blended with the new values if the table were read after issue.
@@ -122,7 +124,7 @@ First review
      - Configuration and tile-end beats wait until both lanes have written
        every earlier job.
      - blend with a quad followed by a write of its state
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
 
 The same review worked through and found sound the owner map, the bank
 capacity and the split of blend and resolve over the banks, the read and
@@ -152,7 +154,7 @@ Second review and later findings
        acknowledge bit clear, also in reset, where hop 0 becomes 15. The
        pass-through stage has no reset and loads at every ring edge.
      - ring and reset_ring
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - S2
      - A later tile start overwrote the base and pitch of a tile that was
        still being written out, so its remaining rows went to the new
@@ -163,7 +165,7 @@ Second review and later findings
        after the tile's last W beat. A tile start waits while the queue is
        full.
      - one_slice
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - S3
      - A tile-row burst crossed a 4 KB boundary when base or pitch was not a
        multiple of the burst length.
@@ -171,7 +173,7 @@ Second review and later findings
      - Base and pitch are multiples of 128 bytes, with bits 6:0 not stored,
        so a row burst never crosses 4 KB.
      - formats with a pitch that is not a power of two
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - S4
      - With reads fixed to even cycles and writes to odd ones, a first job
        that arrived in the write phase waited a cycle, and the latency was
@@ -181,7 +183,7 @@ Second review and later findings
        t-3, and forwards only from the job read at t-2. The first job of an
        idle lane goes at once.
      - latency with arrivals in both phases
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
    * - L1
      - The link register at the mouth never holds a beat, so it cannot count
        as a credit slot. With the plan's receive register and two-entry
@@ -192,4 +194,4 @@ Second review and later findings
        buffer. The message model of the tile buffers reproduces the loss
        with three slots.
      - one_slice
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the slice netlists; top netlists not yet run
