@@ -108,13 +108,11 @@ export HOLD_SLACK_MARGIN  = 10
 
 # ROUTING AND FINISH
 
-# Four slices' buses meet at the mouth of channel 12, and global routing left
-# 253 overflows there, all in the 10 um below and above the strip's top edge.
-# The detailed router takes them on.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# With that congestion every incremental reroute of the repair after global
-# routing ran its 30 extra iterations again (over 20 minutes each), so the
-# top goes to detailed routing with the repair of the tree stage
+# Four slices' buses meet at the mouth of channel 12, where global routing
+# overflowed with the platform's reserve of tracks (fastroute.tcl). The
+# repair after global routing is left out: its incremental reroutes in that
+# congestion took over 20 minutes each.
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # M8 and M9 need their resistance for the final report's grid analysis
