@@ -172,6 +172,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      -
      -
      -
+   * - rop_top route 1 (tree 4)
+     - failed in global routing (GRT-0116)
+     -
+     -
+     -
+     - 253 at the mouth of channel 12
+     -
+     -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top
