@@ -30,5 +30,8 @@ Two runs did not get past it:
 Fix: ``flow/rop_top/fastroute.tcl`` cuts the platform's reserve of tracks
 from a quarter to a tenth of each layer, since the overflow is one or two
 tracks in a small area, and the top goes to detailed routing with the repair
-of its tree stage (``SKIP_INCREMENTAL_REPAIR = 1``). The outcome of that run
-is not in this record.
+of its tree stage (``SKIP_INCREMENTAL_REPAIR = 1``). The first run with it
+gave the same 253 overflows over the same 5,573,640 tracks: the flow reads
+``FASTROUTE_TCL`` at the floorplan and keeps the setting in the database, so
+the routing stage now reads the file again (``PRE_GLOBAL_ROUTE_TCL``). The
+outcome of that run is not in this record.

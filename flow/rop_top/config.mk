@@ -113,6 +113,8 @@ export HOLD_SLACK_MARGIN  = 10
 # repair after global routing is left out: its incremental reroutes in that
 # congestion took over 20 minutes each.
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# The floorplan stores the first setting in the database, so global routing reads it again
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # M8 and M9 need their resistance for the final report's grid analysis
