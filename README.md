@@ -20,8 +20,9 @@ the south edge.
 `rop_slice` is **signed off**: `signoff run signoff/rop_slice.toml` ends in
 SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
 not applicable), and its figures stand in `runs/signoff.csv`. `rop_top` is
-**not signed off**: it has its clock trees and is being routed, with no GDS
-and no whole sign-off run yet. The RTL is frozen (see below). Open items are
+**not signed off**: it has its clock trees, but global routing still
+overflows at one channel mouth, so it has no GDS and no whole sign-off run
+yet. The RTL is frozen (see below). Open items are
 listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -113,9 +114,10 @@ in `tests/cases/`.
 ## Open
 
 - `rop_top`: detailed routing, fill, GDS and the whole sign-off run. Global
-  routing leaves 253 overflows at the mouth of channel 12, where the buses of
-  four slices meet, and the tree stage leaves -9.0 ps on the fragment and
-  AXI inputs into their first clock gates.
+  routing left 253 overflows at the mouth of channel 12, where the buses of
+  four slices meet (run record rop_top route 1); the next run keeps a tenth
+  of the tracks in reserve instead of a quarter. The tree stage leaves
+  -9.0 ps on the fragment and AXI inputs into their first clock gates.
 - Flat timing across both levels, core skew, the top's IR drop and the
   rebudget wait for the routed top; `doc/budgets.rst` holds the first budget
   and a development run on estimated parasitics only.
