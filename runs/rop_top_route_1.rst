@@ -33,5 +33,9 @@ tracks in a small area, and the top goes to detailed routing with the repair
 of its tree stage (``SKIP_INCREMENTAL_REPAIR = 1``). The first run with it
 gave the same 253 overflows over the same 5,573,640 tracks: the flow reads
 ``FASTROUTE_TCL`` at the floorplan and keeps the setting in the database, so
-the routing stage now reads the file again (``PRE_GLOBAL_ROUTE_TCL``). The
-outcome of that run is not in this record.
+the routing stage now reads the file again (``PRE_GLOBAL_ROUTE_TCL``). With it, global routing ended with no overflow::
+
+    Total          6594639        827570           12.55%             0 /  0 /  0
+
+Detailed routing of that run had started when this record was written; its
+outcome is not in this record.

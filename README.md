@@ -115,8 +115,9 @@ in `tests/cases/`.
 
 - `rop_top`: detailed routing, fill, GDS and the whole sign-off run. Global
   routing left 253 overflows at the mouth of channel 12, where the buses of
-  four slices meet (run record rop_top route 1); the next run keeps a tenth
-  of the tracks in reserve instead of a quarter. The tree stage leaves
+  four slices meet (run record rop_top route 1); with a tenth of the tracks
+  in reserve instead of a quarter it routes globally with no overflow, and
+  its detailed routing is not finished. The tree stage leaves
   -9.0 ps on the fragment and AXI inputs into their first clock gates.
 - Flat timing across both levels, core skew, the top's IR drop and the
   rebudget wait for the routed top; `doc/budgets.rst` holds the first budget
