@@ -113,6 +113,14 @@ image:
 clean-top:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/images
 
+# Clock arrival at the top's registers on a stage's database, by clock gate (development report)
+ARRIVAL_STAGE ?= 5_1_grt
+arrivals:
+	mkdir -p $(TOP_WORK)/reports
+	ARRIVAL_STAGE=$(ARRIVAL_STAGE) ARRIVAL_TABLE=$(TOP_WORK)/reports/arrivals_$(ARRIVAL_STAGE).txt \
+	  $(call top_run,$(PROJECT_DIR)/flow/rop_top/arrivals.tcl,arrivals)
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/rop_top/arrivals_summary.py $(TOP_WORK)/reports/arrivals_$(ARRIVAL_STAGE).txt
+
 # Bump points of the power sources, printed for signoff/rop_top.toml
 bumps: floorplan
 	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(TOP_WORK)/bumps.toml \

@@ -180,6 +180,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 253 at the mouth of channel 12
      -
      -
+   * - rop_top route 2 (tree 4, a tenth of the tracks in reserve)
+     - global routing passed; detailed routing not converged when recorded
+     -
+     -
+     -
+     - 0
+     - 418 router violations after pass 7
+     -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -20,9 +20,10 @@ the south edge.
 `rop_slice` is **signed off**: `signoff run signoff/rop_slice.toml` ends in
 SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
 not applicable), and its figures stand in `runs/signoff.csv`. `rop_top` is
-**not signed off**: it has its clock trees, but global routing still
-overflows at one channel mouth, so it has no GDS and no whole sign-off run
-yet. The RTL is frozen (see below). Open items are
+**not signed off**: it has its clock trees and routes globally with no
+overflow, but its detailed routing had not converged (418 router violations
+after pass 7, run record rop_top route 2), so it has no GDS and no whole
+sign-off run yet. The RTL is frozen (see below). Open items are
 listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -116,9 +117,14 @@ in `tests/cases/`.
 - `rop_top`: detailed routing, fill, GDS and the whole sign-off run. Global
   routing left 253 overflows at the mouth of channel 12, where the buses of
   four slices meet (run record rop_top route 1); with a tenth of the tracks
-  in reserve instead of a quarter it routes globally with no overflow, and
-  its detailed routing is not finished. The tree stage leaves
-  -9.0 ps on the fragment and AXI inputs into their first clock gates.
+  in reserve instead of a quarter it routes globally with no overflow, but
+  detailed routing converges slowly: 12,745 violations after the first pass,
+  418 after pass 7, each late pass about 9 minutes on what is in effect one
+  thread (run record rop_top route 2). The likely cause is the same mouth,
+  routed without the reserve; where the violations lie is not yet read. The
+  tree stage leaves -9.0 ps on the fragment and AXI inputs into their first
+  clock gates; `make -f flow/rop_top.mk eco` is the scripted VT-swap ECO for
+  the routed top, not yet run.
 - Flat timing across both levels, core skew, the top's IR drop and the
   rebudget wait for the routed top; `doc/budgets.rst` holds the first budget
   and a development run on estimated parasitics only.
@@ -128,7 +134,10 @@ in `tests/cases/`.
 - Channels are not plain: 1,104 logic cells stand in them. Blocking them
   broke global placement with regions (run record rop_top place 6).
 - Both trees are deep: 296 ps inside the slice at SS and about 600 ps from
-  the top's clock pin to the slices' registers. The top's own registers
-  spread over 135 ps, which alone exceeds the core skew target.
+  the top's clock pin to the slices' registers. On the global-routed top,
+  with estimated wires, the top's own registers spread over 88 ps (580 to
+  668 ps at SS, `make -f flow/rop_top.mk arrivals`), the slices' over about
+  65 ps each, so core skew across both levels will be near or over the
+  100 ps target; only the flat run on extracted parasitics measures it.
 - Idle power and the scan flush have run on placed netlists only.
 - Seven mutants survive the bench; `doc/verification.rst` gives each reason.
