@@ -73,10 +73,37 @@ From pass 4 on, the CPU time of a pass is hardly more than its elapsed time
 on 12 threads, so the remaining violations sit in a few routing windows
 that one thread works at a time. Shorts and end-of-line keep-outs on M3 to
 M5 make up most of them. Global routing had its only overflow at the mouth
-of channel 12 (route 1), and global routing passed there only by giving up
-reserve tracks, so that mouth is the likely place; the router's marker file
-is written only at the end of the stage, so this record cannot yet place
-the violations.
+of channel 12 (route 1) and passed there only by giving up reserve tracks.
+The router's marker file is written only at the end of the stage, so the
+violations themselves are not placed yet, but the global router's guides
+of this run show the same spot. ``python3 flow/rop_top/guide_density.py
+route.guide 8`` counts the guides in each global cell against its raw
+tracks (straps not taken off)::
+
+    x  279.3 to  285.0 um, y   34.2 to   39.9 um: mean use 0.74
+    x  267.9 to  273.6 um, y   34.2 to   39.9 um: mean use 0.73
+    x  273.6 to  279.3 um, y   34.2 to   39.9 um: mean use 0.70
+    x  267.9 to  273.6 um, y   28.5 to   34.2 um: mean use 0.64
+    x  262.2 to  267.9 um, y   28.5 to   34.2 um: mean use 0.55
+    x  421.8 to  427.5 um, y   34.2 to   39.9 um: mean use 0.52
+    x  279.3 to  285.0 um, y   28.5 to   34.2 um: mean use 0.52
+    x  125.4 to  131.1 um, y   34.2 to   39.9 um: mean use 0.49
+    cells over the raw tracks: M2 1972, M3 714, M4 319, M5 90, M6 107, M7 3
+
+Channel 12 runs from x = 271 to 283 um, and the strip's top edge is at
+y = 38.9 um. The five densest tiles, at three quarters of every track on
+all six layers, lie where the channel opens into the strip, under the
+facing pin groups of ``u_slice1`` and ``u_slice2``; the next densest is a
+third lower. So at that mouth the buses of ``u_slice5`` and ``u_slice6``
+coming down the channel cross the pins of the two lower slices beside the
+clock root, and the reserve that global routing gave up there is what the
+detailed router now lacks.
+
+Next: move traffic off that mouth rather than route harder. Candidates are
+the lower slices' pin groups away from channel 12 (unmirrored), so that only
+the channel's buses use the mouth, or one of the two upper buses down
+another channel; either changes the top floorplan and restarts the top from
+placement.
 
 Outcome
 -------
