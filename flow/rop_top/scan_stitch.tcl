@@ -40,3 +40,8 @@ scan_stitch_chains 1 {scan_in[%d]} {scan_out[%d]} BUFx2_ASAP7_75t_R 35 $ring_flo
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# PLAIN CHANNELS
+if {$::env(CHANNEL_BLOCKAGES)} {
+  source $::env(TOP_FLOW)/channel_blockages.tcl
+}
