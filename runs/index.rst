@@ -181,12 +181,12 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      -
      -
    * - rop_top route 2 (tree 4, a tenth of the tracks in reserve)
-     - global routing passed; detailed routing not converged when recorded
+     - global routing passed; detailed routing stopped, not converging
      -
      -
      -
      - 0
-     - 418 router violations after pass 7
+     - 402 router violations after pass 9
      -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset

@@ -55,6 +55,14 @@ violations``) and its time for the pass:
      - 418
      - 8 min 8 s
      - 11 min
+   * - 8
+     - 408
+     - about 14 min
+     -
+   * - 9
+     - 402
+     - about 12 min
+     -
 
 The violations of pass 7 by kind and layer, as the router prints them::
 
@@ -108,9 +116,10 @@ placement.
 Outcome
 -------
 
-The stage was still running, in pass 8 with 418 violations behind it,
-when this record was written; fill, GDS and the whole sign-off of the top
-follow it. Placement picture of the global-routed database (no wires
+Passes 4 to 9 removed only 2 to 10% of the violations each, so the run was
+stopped in pass 10 as not converging, after 2 h 56 min. The router writes
+its database only at the end of the stage, so there is no routed top, and
+fill, GDS and the whole sign-off of the top did not run. Placement picture of the global-routed database (no wires
 drawn): ``rop_top_route_2.png``.
 
 Clock arrival at the top's registers

@@ -21,9 +21,9 @@ the south edge.
 SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
 not applicable), and its figures stand in `runs/signoff.csv`. `rop_top` is
 **not signed off**: it has its clock trees and routes globally with no
-overflow, but its detailed routing had not converged (418 router violations
-after pass 7, run record rop_top route 2), so it has no GDS and no whole
-sign-off run yet. The RTL is frozen (see below). Open items are
+overflow, but its detailed routing did not converge (402 router violations after
+pass 9, when it was stopped; run record rop_top route 2), so it has no GDS
+and no whole sign-off run yet. The RTL is frozen (see below). Open items are
 listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -118,10 +118,12 @@ in `tests/cases/`.
   routing left 253 overflows at the mouth of channel 12, where the buses of
   four slices meet (run record rop_top route 1); with a tenth of the tracks
   in reserve instead of a quarter it routes globally with no overflow, but
-  detailed routing converges slowly: 12,745 violations after the first pass,
-  418 after pass 7, each late pass about 9 minutes on what is in effect one
-  thread (run record rop_top route 2). The likely cause is the same mouth,
-  routed without the reserve; where the violations lie is not yet read. The
+  detailed routing did not converge: 12,745 violations after the first
+  pass, 402 after pass 9, each late pass 8 to 14 minutes on what is in
+  effect one thread (run record rop_top route 2). The guides of that global
+  route fill three quarters of all tracks at the mouth of channel 12, where
+  the two upper buses meet the pin groups of `u_slice1` and `u_slice2`; the
+  next step is to take traffic off that mouth. The
   tree stage leaves -9.0 ps on the fragment and AXI inputs into their first
   clock gates; `make -f flow/rop_top.mk eco` is the scripted VT-swap ECO for
   the routed top, not yet run.
