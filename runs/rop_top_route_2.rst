@@ -57,12 +57,12 @@ violations``) and its time for the pass:
      - 11 min
    * - 8
      - 408
-     - about 14 min
-     -
+     - 11 min 48 s
+     - 20 min
    * - 9
      - 402
-     - about 12 min
-     -
+     - 7 min 56 s
+     - 11 min
 
 The violations of pass 7 by kind and layer, as the router prints them::
 

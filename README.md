@@ -119,7 +119,7 @@ in `tests/cases/`.
   four slices meet (run record rop_top route 1); with a tenth of the tracks
   in reserve instead of a quarter it routes globally with no overflow, but
   detailed routing did not converge: 12,745 violations after the first
-  pass, 402 after pass 9, each late pass 8 to 14 minutes on what is in
+  pass, 402 after pass 9, each late pass 8 to 12 minutes on what is in
   effect one thread (run record rop_top route 2). The guides of that global
   route fill three quarters of all tracks at the mouth of channel 12, where
   the two upper buses meet the pin groups of `u_slice1` and `u_slice2`; the
