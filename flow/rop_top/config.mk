@@ -89,8 +89,8 @@ export GPL_TIMING_DRIVEN      = 1
 # route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
-# With CHANNEL_BLOCKAGES = 1 the channels are blocked after global placement, for the legalizer
-# to clear (channel_blockages.tcl), with the reach that takes
+# With CHANNEL_BLOCKAGES = 1 the channels lose their rows after global placement, for the legalizer
+# to clear (plain_channels.tcl), with the reach that takes
 export CHANNEL_BLOCKAGES ?= 0
 ifeq ($(CHANNEL_BLOCKAGES),1)
 export DETAIL_PLACEMENT_ARGS = -max_displacement 120

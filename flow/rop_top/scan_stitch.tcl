@@ -43,5 +43,5 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # PLAIN CHANNELS
 if {$::env(CHANNEL_BLOCKAGES)} {
-  source $::env(TOP_FLOW)/channel_blockages.tcl
+  source $::env(TOP_FLOW)/plain_channels.tcl
 }
