@@ -180,6 +180,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 253 at the mouth of channel 12
      -
      -
+   * - rop_top place 8 (plain channels after global placement)
+     - global routing (variant plain), not detail-routed
+     - +0.6 ps after the tree
+     -
+     - -11.9 ps after the tree (one endpoint)
+     - 0
+     -
+     -
    * - rop_top route 2 (tree 4, a tenth of the tracks in reserve)
      - global routing passed; detailed routing stopped, not converging
      -

@@ -39,7 +39,7 @@ listed under "Open" and in `signoff/pending`.
 | Slice utilization | 54% at start | 54.0% at start, 57.9% routed | same |
 | SLVT share of all cells | at most 32% | 13.5% (slice routed, top after the tree) | `make -f scripts/measure.mk slvt-share` |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check |
-| Channels | plain, at most 12 um | 11.790 to 11.880 um wide, but 1,104 logic cells in them | `make -f scripts/measure.mk channels` on tree 4 |
+| Channels | plain, at most 12 um | 11.790 to 11.880 um wide; 1,093 logic cells in them in placement 7, none in placement 8 (not routed) | `make -f scripts/measure.mk channels` on rop_top place 7 and place 8 |
 | Idle power | under 15% of sustained | 4.12%, placed netlists without tree or parasitics (estimate) | `make -f scripts/sim.mk idle-power SIM_STAGE=placed` |
 | Scan chains | every chain flushes | all 36 chains, placed netlists | `make -f scripts/sim.mk scan-flush SIM_STAGE=placed` |
 | No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` |
@@ -133,8 +133,12 @@ in `tests/cases/`.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so flat timing in shift mode times only ungated
   registers (sign-off itself times them).
-- Channels are not plain: 1,104 logic cells stand in them. Blocking them
-  broke global placement with regions (run record rop_top place 6).
+- Channels are plain only in placement 8 (variant `plain`,
+  `CHANNEL_BLOCKAGES=1`: channel rows and taps removed after global
+  placement), which reached global routing with no overflow, +0.6 ps setup
+  and one hold endpoint at -11.9 ps after the tree, but left the mouth of
+  channel 12 as crowded as before (run record rop_top place 8). The routed
+  attempt, placement 7, has 1,093 logic cells in the channels.
 - Both trees are deep: 296 ps inside the slice at SS and about 600 ps from
   the top's clock pin to the slices' registers. On the global-routed top,
   with estimated wires, the top's own registers spread over 88 ps (580 to
