@@ -57,9 +57,14 @@ Hold repair after the tree stopped on one endpoint, the scan input of
     final |       0 |     462 |            0 |    +0.3% | -12.059 | -96.523 | u_fragment_input/head_valid$_SDFF_PN0_/SI
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-The chains are stitched again after each global placement, so its scan
-neighbours differ from those of placement 7; why the repair could not add
-delay on that one path was not read.
+The chains are stitched again after each global placement, so the scan
+neighbours differ from those of placement 7. The failing path is a scan
+hop from ``u_receive0/entry1[62]``, behind its receive FIFO's clock gate,
+to the ungated ``u_fragment_input/head_valid``, with three hold buffers
+already on it. At FF the launch clock arrives at 285.7 ps and the capture
+clock at 362.7 ps, since the tree builder delays the ungated registers by
+five buffers to meet the gated ones elsewhere. Why the repair stopped
+adding buffers there was not read.
 
 Diagnosis
 ---------
