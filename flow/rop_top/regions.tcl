@@ -84,10 +84,11 @@ place_region fragment_input $core_x1 $core_y1 [expr {[dict get $mouth 01] - $mou
 place_region axi_master [expr {[dict get $mouth 23] + $mouth_half_width}] $core_y1 $core_x2 $strip_top \
   {u_axi_master/*}
 
-# A mouth that serves four slices is half as wide again as one that serves two
+# A mouth that serves four slices is MOUTH_SPREAD times as wide as one that serves two
+set spread [expr {[info exists ::env(MOUTH_SPREAD)] ? $::env(MOUTH_SPREAD) : 1.5}]
 foreach channel_name {01 12 23} slices_served {{0 4} {1 2 5 6} {3 7}} {
   set x [dict get $mouth $channel_name]
-  set half [expr {[llength $slices_served] == 4 ? 1.5 * $mouth_half_width : $mouth_half_width}]
+  set half [expr {[llength $slices_served] == 4 ? $spread * $mouth_half_width : $mouth_half_width}]
   set patterns {}
   foreach slice $slices_served {
     lappend patterns "u_link$slice/*" "u_receive$slice/*"
