@@ -188,10 +188,8 @@ Record
 Run
 ~~~
 
-Flat sessions func_FF, func_SS of 2026-12-24 07:57 UTC, with parasitics estimated from placement, on build/measure/budgets/dev_cts/rop_top.v, build/measure/budgets/dev_cts/rop_slice.v, build/measure/budgets/dev_cts/rop_top.spef, build/measure/budgets/dev_cts/rop_slice.spef.
+Flat sessions func_FF, func_SS of 2026-12-24 23:14 UTC, with extracted parasitics, on build/signoff/rop_top/layout/final.v, build/signoff/rop_slice/layout/final.v, build/signoff/rop_top/parasitics/SS.spef, build/signoff/rop_slice/parasitics/SS.spef.
 The margin is 30 ps.
-
-These are development figures, not a measurement of the final layout. The new budget below is not adopted.
 
 Budgets by group
 ~~~~~~~~~~~~~~~~
@@ -208,53 +206,53 @@ Budgets by group
      - New budget, min / max
    * - Quad link
      - 0 / 400
-     - +470
+     - +424
      - u_slice6, SS, q_data[154]
-     - +9
-     - u_slice4, FF, q_data[45]
-     - -30 / 500
+     - +13
+     - u_slice7, FF, q_data[0]
+     - -20 / 460
    * - Credit
      - 0 / 400
-     - +249
+     - +214
      - u_slice6, SS
-     - -50
+     - -37
      - u_slice0, SS
-     - -90 / 280
+     - -70 / 250
    * - Resolve link
      - 0 / 400
-     - +401
-     - u_slice4, SS
-     - -48
-     - u_slice3, SS, r_data[9]
-     - -80 / 440
+     - +385
+     - u_slice5, SS
+     - -73
+     - u_slice0, SS, r_data[62]
+     - -110 / 420
    * - Resolve ready
      - 0 / 400
-     - +283
-     - u_slice4, SS
-     - +40
-     - u_slice7, FF
-     - 10 / 320
+     - +325
+     - u_slice5, SS
+     - +50
+     - u_slice3, FF
+     - 20 / 360
    * - Reset
      - 0 / 400
-     - +312
+     - +439
      - u_slice4, SS
-     - +45
+     - +62
      - u_slice1, FF
-     - 10 / 350
+     - 30 / 470
    * - Busy
      - 0 / 600
-     - +640
-     - u_slice5, SS
-     - -16
+     - +649
+     - u_slice6, SS
+     - -18
      - u_slice1, FF
-     - -50 / 670
+     - -50 / 680
    * - Scan, func mode
      - 0 / 400
-     - +640
-     - u_slice6, SS, scan_in[0]
-     - +26
-     - u_slice3, FF, scan_out[0]
-     - -10 / 670
+     - +676
+     - u_slice6, SS, scan_in[3]
+     - +18
+     - u_slice0, FF, scan_in[0]
+     - -20 / 710
    * - Scan, shift mode
      - 0 / 2500
      - not timed
@@ -276,88 +274,88 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - Slice, hold
    * - Quad link
      - First
-     - -70
-     - +9
-     - +102
-     - +7
+     - -24
+     - +13
+     - +101
+     - +14
    * - Quad link
      - New
-     - +30
-     - +39
-     - +2
-     - -23
+     - +36
+     - +33
+     - +41
+     - -6
    * - Credit
      - First
-     - +151
-     - -50
-     - +290
-     - +49
+     - +186
+     - -37
+     - +252
+     - +56
    * - Credit
+     - New
+     - +36
+     - +33
+     - +402
+     - -14
+   * - Resolve link
+     - First
+     - +15
+     - -73
+     - +261
+     - +22
+   * - Resolve link
+     - New
+     - +35
+     - +37
+     - +241
+     - -88
+   * - Resolve ready
+     - First
+     - +75
+     - +50
+     - +19
+     - +63
+   * - Resolve ready
+     - New
+     - +35
+     - +30
+     - +59
+     - +83
+   * - Reset
+     - First
+     - -39
+     - +62
+     - -8
+     - +30
+   * - Reset
      - New
      - +31
-     - +40
-     - +410
-     - -41
-   * - Resolve link
-     - First
-     - -1
-     - -48
-     - +297
-     - +18
-   * - Resolve link
-     - New
-     - +39
      - +32
-     - +257
-     - -62
-   * - Resolve ready
-     - First
-     - +117
-     - +40
-     - +33
-     - +68
-   * - Resolve ready
-     - New
-     - +37
-     - +30
-     - +113
-     - +78
-   * - Reset
-     - First
-     - +88
-     - +45
-     - +23
-     - +32
-   * - Reset
-     - New
-     - +38
-     - +35
-     - +73
-     - +42
+     - -78
+     - +60
    * - Busy
      - First
-     - -40
-     - -16
-     - +1
-     - +46
-   * - Busy
-     - New
-     - +30
-     - +34
-     - -69
-     - -4
-   * - Scan, func mode
-     - First
-     - -240
-     - +26
-     - +252
-     - +18
-   * - Scan, func mode
-     - New
-     - +30
-     - +36
+     - -49
      - -18
-     - +8
+     - 0
+     - +54
+   * - Busy
+     - New
+     - +31
+     - +32
+     - -80
+     - +4
+   * - Scan, func mode
+     - First
+     - -276
+     - +18
+     - +202
+     - +15
+   * - Scan, func mode
+     - New
+     - +34
+     - +38
+     - -108
+     - -5
 
 The slice's own side of the window, the budget at which the slice's worst path through the group has zero slack:
 
@@ -371,73 +369,73 @@ The slice's own side of the window, the budget at which the slice's worst path t
      - Port
    * - Quad link
      - setup
-     - +502
-     - u_slice5, SS
+     - +501
+     - u_slice7, SS
      - q_valid
    * - Quad link
      - hold
-     - -7
-     - u_slice6, FF, q_data[1]
-     - q_data
+     - -14
+     - u_slice3, FF
+     - q_valid
    * - Credit
      - setup
-     - +690
-     - u_slice2, SS
+     - +652
+     - u_slice6, SS
      - q_credit
    * - Credit
      - hold
-     - -49
-     - u_slice4, FF
+     - -56
+     - u_slice0, FF
      - q_credit
    * - Resolve link
      - setup
-     - +697
-     - u_slice1, SS
+     - +661
+     - u_slice5, SS
      - r_valid
    * - Resolve link
      - hold
-     - -18
-     - u_slice4, FF, r_data[2]
+     - -22
+     - u_slice2, FF, r_data[7]
      - r_data
    * - Resolve ready
      - setup
-     - +433
+     - +419
      - u_slice5, SS
      - r_ready
    * - Resolve ready
      - hold
-     - -68
+     - -63
      - u_slice0, FF
      - r_ready
    * - Reset
      - setup
-     - +423
+     - +392
      - u_slice4, SS
      - rst_n
    * - Reset
      - hold
-     - -32
-     - u_slice1, FF
+     - -30
+     - u_slice3, FF
      - rst_n
    * - Busy
      - setup
-     - +601
-     - u_slice5, SS
+     - +600
+     - u_slice2, SS
      - busy
    * - Busy
      - hold
-     - -46
-     - u_slice4, FF
+     - -54
+     - u_slice0, FF
      - busy
    * - Scan, func mode
      - setup
-     - +652
-     - u_slice3, SS, scan_out[0]
+     - +602
+     - u_slice6, SS, scan_out[0]
      - scan_out
    * - Scan, func mode
      - hold
-     - -18
-     - u_slice4, FF, scan_in[3]
+     - -15
+     - u_slice0, FF, scan_in[0]
      - scan_in
 
 Figures by port
@@ -456,34 +454,34 @@ Inputs, arrival at the slice pin:
      - Set by
    * - ``q_valid``
      - func
-     - +271
-     - u_slice7, SS
-     - +46
-     - u_slice1, FF
+     - +319
+     - u_slice6, SS
+     - +53
+     - u_slice3, FF
    * - ``q_data``
      - func
-     - +470
+     - +424
      - u_slice6, SS, q_data[154]
-     - +9
-     - u_slice4, FF, q_data[45]
+     - +13
+     - u_slice7, FF, q_data[0]
    * - ``r_ready``
      - func
-     - +283
-     - u_slice4, SS
-     - +40
-     - u_slice7, FF
+     - +325
+     - u_slice5, SS
+     - +50
+     - u_slice3, FF
    * - ``rst_n``
      - func
-     - +312
+     - +439
      - u_slice4, SS
-     - +45
+     - +62
      - u_slice1, FF
    * - ``scan_in``
      - func
-     - +640
-     - u_slice6, SS, scan_in[0]
-     - +38
-     - u_slice0, FF, scan_in[2]
+     - +676
+     - u_slice6, SS, scan_in[3]
+     - +18
+     - u_slice0, FF, scan_in[0]
 
 Outputs, required time at the slice pin:
 
@@ -498,34 +496,34 @@ Outputs, required time at the slice pin:
      - Set by
    * - ``q_credit``
      - func
-     - +666
+     - +701
      - u_slice6, SS
-     - +58
+     - +45
      - u_slice0, SS
    * - ``r_valid``
      - func
-     - +514
-     - u_slice4, SS
-     - +55
-     - u_slice2, SS
+     - +530
+     - u_slice5, SS
+     - +39
+     - u_slice0, SS
    * - ``r_data``
      - func
-     - +694
-     - u_slice4, SS, r_data[46]
-     - +56
-     - u_slice3, SS, r_data[9]
+     - +670
+     - u_slice7, SS, r_data[17]
+     - +81
+     - u_slice0, SS, r_data[62]
    * - ``busy``
      - func
-     - +275
-     - u_slice5, SS
-     - +24
+     - +266
+     - u_slice6, SS
+     - +26
      - u_slice1, FF
    * - ``scan_out``
      - func
-     - +358
-     - u_slice5, SS, scan_out[1]
-     - -18
-     - u_slice3, FF, scan_out[0]
+     - +327
+     - u_slice7, SS, scan_out[0]
+     - -26
+     - u_slice3, FF, scan_out[2]
 
 Slew at the slice's cells on the port nets and total load on its output drivers, worst in each group:
 
@@ -538,49 +536,59 @@ Slew at the slice's cells on the port nets and total load on its output drivers,
      - Load, fF
      - Set by
    * - Quad link
-     - 311
+     - 581
      - u_slice6, SS, q_data[129]
      -
      -
    * - Credit
-     - 52
-     - u_slice2, SS
-     - 7.6
-     - u_slice2, FF
+     - 227
+     - u_slice6, SS
+     - 33.8
+     - u_slice6, FF
    * - Resolve link
-     - 138
-     - u_slice5, SS, r_data[57]
-     - 21.3
-     - u_slice5, FF, r_data[57]
+     - 299
+     - u_slice5, SS, r_data[62]
+     - 44.7
+     - u_slice5, FF, r_data[62]
    * - Resolve ready
-     - 183
+     - 321
      - u_slice5, SS
      -
      -
    * - Reset
-     - 318
+     - 511
      - u_slice4, SS
      -
      -
    * - Busy
-     - 140
-     - u_slice5, SS
-     - 25.4
-     - u_slice5, FF
+     - 216
+     - u_slice4, SS
+     - 37.7
+     - u_slice4, FF
    * - Scan, func mode
-     - 72
-     - u_slice3, SS, scan_out[2]
-     - 8.6
-     - u_slice3, FF, scan_out[2]
+     - 360
+     - u_slice7, SS, scan_in[3]
+     - 34.0
+     - u_slice5, FF, scan_out[3]
 
 Ports with no timed path in their mode:
 
 * Quad link: ``q_data[155]``, ``q_data[156]``, ``q_data[157]``
 
-Session shift_SS is left out: no clock reaches any clk register of u_slice0, u_slice1, u_slice2, u_slice3, u_slice4, u_slice5, u_slice6, u_slice7.
-
-Session shift_FF is left out: no clock reaches any clk register of u_slice0, u_slice1, u_slice2, u_slice3, u_slice4, u_slice5, u_slice6, u_slice7.
-
 No shift session was usable, so the scan chains in shift mode are not measured.
 
 .. END GENERATED
+
+Status
+------
+
+The record above comes from the flat run on the first routed top (run
+record rop_top route 3): its 502 router violations and the setup, hold and
+slew misses that sign-off lists for it stand, so the figures show what the
+top takes at the mouths of that layout, and they will move with the repair
+that the top still needs. The new budget is not adopted: adopting it means
+new port delays in the slice constraint set and its sign-off setup, and a
+new slice layout and views, which wait until the top's own misses are closed.
+The shift-mode sessions are left out of the record, since OpenSTA passes no
+clock through a clock gate whose test enable is held at 1, so in shift mode
+no clock reaches the slices' registers in the flat run.

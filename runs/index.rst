@@ -196,6 +196,38 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0
      - 402 router violations after pass 9
      -
+   * - rop_top place 9 (cell keep-out under the mouth of channel 12)
+     - global routing (variant mouth), not detail-routed
+     - -3.8 ps after the tree
+     -
+     - -18.7 ps after the tree
+     - 0; densest tile at the mouth 0.80
+     -
+     -
+   * - rop_top place 10 (strip 48.6 um tall)
+     - global routing (variant tall); detailed routing stopped in pass 1
+     - +10.9 ps after the tree
+     -
+     - +8.8 ps after the tree
+     - 0; densest tile 0.65
+     - 14,833 router violations after pass 0
+     -
+   * - rop_top place 11 (mouth region of channel 12 twice as wide)
+     - global routing (variant wide), not detail-routed
+     - +8.6 ps after the tree
+     -
+     - +7.6 ps after the tree
+     - 0; densest tile 0.79
+     -
+     -
+   * - rop_top route 3 (placement 8, six router passes)
+     - routed, filled, GDS; whole sign-off run (SIGNOFF FAIL, 12 checks passed)
+     - -53.0 ps (+8.9 ps after the VT-swap ECO on a copy)
+     - -476 ps
+     - -11.3 ps
+     - 0
+     - 502 router violations; 40 DRC markers in 258 windows; 49 shorts
+     - 76% of the core with the slices, 4,007 um2 of top cells
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -111,10 +111,15 @@ BUDGET_MARGIN_PS ?= 30
 BUDGET_OUT       ?= $(MEASURE_OUT)/budgets
 BUDGET_RECORD    ?=
 
-budgets: $(addsuffix /session.csv,$(FLAT_SESSIONS))
+# The budgets come from the func sessions: in shift mode OpenSTA passes no clock through a gate
+# whose test enable is held at 1, so no clock reaches the slices' registers there
+BUDGET_MODES    ?= func
+BUDGET_SESSIONS  = $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner)))
+
+budgets: $(addsuffix /session.csv,$(BUDGET_SESSIONS))
 	$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) \
 	  --parasitics $(FLAT_PARASITICS) --out $(BUDGET_OUT) $(if $(BUDGET_RECORD),--record $(BUDGET_RECORD)) \
-	  $(FLAT_SESSIONS)
+	  $(BUDGET_SESSIONS)
 
 # LAYOUT FIGURES
 
@@ -196,6 +201,12 @@ self-test:
 	@$(call expect_failure,budgets,has no ports of u_slice7,$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl \
 	  --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) --out $(SELF_TEST_OUT)/budgets \
 	  $(SELF_TEST_CASES)/budgets/func_SS $(SELF_TEST_CASES)/budgets/func_FF)
+	@rm -rf $(SELF_TEST_OUT)/budgets_inputs && cp -r $(SELF_TEST_CASES)/budgets_inputs $(SELF_TEST_OUT)/ && \
+	  sed -i 's|@DIR@|$(SELF_TEST_OUT)/budgets_inputs|' $(SELF_TEST_OUT)/budgets_inputs/func_*/session.csv && \
+	  touch $(SELF_TEST_OUT)/budgets_inputs/func_*/session.csv
+	@$(call expect_failure,budgets_inputs,timed other netlists or parasitics,$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl \
+	  --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) --out $(SELF_TEST_OUT)/budgets_inputs/out \
+	  $(SELF_TEST_OUT)/budgets_inputs/func_SS $(SELF_TEST_OUT)/budgets_inputs/func_FF)
 	@$(call expect_failure,slvt_share,rop_slice: SLVT share,$(SELF_TEST_MAKE) slvt-share $(SELF_TEST_ODBS))
 	@$(call expect_failure,slice_aspect,has an aspect of,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
 	@$(call expect_failure,slice_start,slice starting utilization,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))

@@ -91,10 +91,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 # With CHANNEL_BLOCKAGES = 1 the channels lose their rows after global placement, for the legalizer
 # to clear (plain_channels.tcl), with the reach that takes
-export CHANNEL_BLOCKAGES ?= 0
+export CHANNEL_BLOCKAGES ?= 1
 ifeq ($(CHANNEL_BLOCKAGES),1)
 export DETAIL_PLACEMENT_ARGS = -max_displacement 120
 endif
+# With CHANNEL_BLOCKAGES = 1 and MOUTH_KEEPOUT = D, the strip's rows also lose the stretch under
+# the mouth of channel 12, between the pin groups of u_slice1 and u_slice2 and D um deep
+export MOUTH_KEEPOUT ?= 0
+# The region of the link stages and receive FIFOs at the mouth of channel 12, which serves four
+# slices, is MOUTH_SPREAD times as wide as that of a mouth serving two (regions.tcl)
+export MOUTH_SPREAD ?= 1.5
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_report.tcl
 # Repair after detailed placement keeps 25 ps for the clock tree and the routed parasitics
 export PLACE_SETUP_MARGIN     = 25
@@ -122,6 +128,10 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # The floorplan stores the first setting in the database, so global routing reads it again
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+# The detailed router does not converge at the mouth of channel 12: about 500 violations stay
+# there from the fifth pass on (run records rop_top route 2 and route 3). It stops after pass 5
+# and writes its database, so that the rest of the flow and sign-off run and list them.
+export DETAILED_ROUTE_END_ITERATION ?= 5
 
 # M8 and M9 need their resistance for the final report's grid analysis
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/set_rc.tcl

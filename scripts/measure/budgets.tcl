@@ -235,8 +235,11 @@ dict for {mode corners} $session_data {
     if {[dict get $info parasitics] ne $parasitics} {
       fail "[dict get $data name] was timed with parasitics '[dict get $info parasitics]', this run asks for '$parasitics'"
     }
+    # Extracted parasitics come as one SPEF a corner, named after it: the corner's name in the
+    # file name stands for any corner
     set netlists [lmap key {slice_netlist top_netlist slice_spef top_spef} {
-      expr {[dict exists $info $key] ? [dict get $info $key] : ""}
+      set value [expr {[dict exists $info $key] ? [dict get $info $key] : ""}]
+      regsub "/${corner}\\.spef\$" $value {/%.spef}
     }]
     if {[llength $inputs] && $netlists ne $inputs} {
       fail "[dict get $data name] timed other netlists or parasitics than the other sessions"

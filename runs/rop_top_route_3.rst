@@ -1,0 +1,155 @@
+rop_top route 3: the first routed top, placement 8, routing stopped after pass 5
+===============================================================================
+
+Route 3 takes the global route of placement 8 (plain channels, variant
+``plain``, since adopted as the default: ``CHANNEL_BLOCKAGES=1``) and runs
+the flow's detailed router on it for six passes
+(``DETAILED_ROUTE_END_ITERATION=5``, 10 threads, sharing the machine with
+placements 9 to 11 for part of the time), so that the router writes its
+database and fill, the final report, the GDS and the whole sign-off run
+follow, and every miss is listed rather than hidden behind a router that
+does not finish (route 2 ran 10 passes in 2 h 56 min without a database).
+
+Detailed routing
+----------------
+
+The router's count after each pass (``[INFO DRT-0199]``) and its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Elapsed
+     - CPU
+   * - 0
+     - 14,918
+     - 32 min
+     - 4 h 42 min
+   * - 1
+     - 3,943
+     - 43 min
+     - 6 h 24 min
+   * - 2
+     - 3,332
+     - 37 min
+     - 4 h 24 min
+   * - 3
+     - 1,202
+     - 27 min
+     - 2 h 34 min
+   * - 4
+     - 925
+     - 16 min
+     - 46 min
+   * - 5
+     - 502
+     - 13 min
+     - 30 min
+
+In all 2 h 47 min. The 502 left, by kind and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+    CutSpcTbl            0      0      0      0     17      0     17      0      1      0      0
+    EOL                  0      7      0      7      0     13      0      3      0      0      0
+    Metal Spacing        0     20      0     18      0     14      0     10      0      3      1
+    Recheck              1      6      0      3      0      1      0      0      0      0      0
+    Short                0     43      5     44      3     47      0      8      1      7      2
+    eolKeepOut           0     31      0     39      0    105      0     21      0      4      0
+
+By place (``5_route_drc.rpt``): 493 of the 502 lie in x 265 to
+300 um, y 30 to 40 um, the mouth of channel 12 and the strip below it; the
+rest, six and three, are at the mouths of channels 01 and 23. Route 2, on placement 7
+with logic in the channels, had the same spot. The antenna check after
+routing found no violation (``drt_antennas.log`` empty).
+
+Final report
+------------
+
+The flow's final report on extracted parasitics (its own SDC, SS for setup,
+FF for hold)::
+
+    tns max -476.48
+    wns max -52.97
+    Design area 92114 um^2 76% utilization.
+
+The worst setup path runs from ``u_fragment_input/head_type[1]`` through
+the distributor to ``u_link3/mouth_beat[130]`` at the mouth of channel 23:
+a buffer with 120 loads (``u_distributor/place5680``) leaves a 374 ps
+slew and 124 ps of wire delay, and a second long net to the mouth adds
+126 ps. After placement no path was below +32 ps. The worst hold, -14.7 ps,
+is an input port (``frag_data[38]`` to the skid register of the input
+stage).
+
+Picture of the routed top: ``rop_top_route_3.png``.
+
+Timing ECO on a copy
+--------------------
+
+The flow's scripted ECO (``flow/common/eco.tcl``, threshold-voltage swaps
+only, in the functional sign-off mode on parasitics extracted in its own
+session, margin 8 ps) was run on a copy of the filled database (variant
+``eco1``), since the whole sign-off run had already started on the database
+as routed::
+
+    worst slack max -52.97
+    worst slack min -11.58
+    [INFO FLW-9804] ECO: 17 cells swapped to SLVT in 5 rounds
+    worst slack max 8.94
+    worst slack min -11.58
+
+Setup closes with 17 swaps; hold, slews and the router's violations are
+beyond what swaps can change. The swaps are not in the database that
+sign-off judged.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rop_top.toml -j 12`` on the database as routed (before
+the ECO), 51 minutes, most of it the DRC deck on 258 of the die's 1,288
+windows. Its verdict line::
+
+    SIGNOFF FAIL rop_top (not signed off): 12 passed; failed: placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, levels, record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every check under "failed" except record failed only on its pending row
+("nothing fails under the pending row ...: remove the row"), which stood
+for the missing routed top: those checks pass on route 3, and their rows
+are gone. record found no rop_top row in ``runs/signoff.csv``, since this
+run was not made with ``--record``. The open checks, in the tool's words::
+
+    fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm' at (270.06, 38.56) in rop_top, ...
+    fail rule/V4.S.1-2-3: 9 of 'Min. spacing between V4 : 33nm' at (271.58, 31.31) in rop_top, ...
+    fail shorts: 49 shorts: VSS to net5466 to net6587 to u_link1/_147_, ...
+    fail setup/func/SS: -0.05297 ns (at least 0), u_fragment_input/head_type[1]$_DFF_P_/QN to u_link3/mouth_beat[130]$_DFF_P_/D; 27 of 12326 endpoints miss
+    fail hold/func/FF: -0.011286 ns (at least 0), u_link7/mouth_beat[48]$_DFF_P_/QN to u_link7/slice_rst_n$_DFF_P_/SI; 28 of 12322 endpoints miss
+    fail slew/func/SS: 661 pins over; worst u_slice_gate0/u_icg/SE 0.559 ns (at most 0.32), u_link6/_196_/Y 0.5559 ns (at most 0.32)
+    fail slew/func/TT: 96.232 ps (at most 60), status_idle$_SDFF_PN0_/CLK; 1 of 5457 pins over
+    fail drop/VDD: 5.9447 % (at most 2), 41.6 mV at u_slice1 (206.487, 83.544)
+    fail drop/VSS: 6.0371 % (at most 2), 42.3 mV at place5623 (330.696, 37.8)
+
+The routing check lists the router's 502 violations by rule. Passed: lock,
+size, structure, design, equiv, crossings, bench, coverage, rtl, gatesim,
+mutants, goals. The power check gives 197.98 mW over the sustained window,
+each slice counted with the 23.34 mW of its own run.
+
+Own measurements on the extracted views that this run wrote
+----------------------------------------------------------
+
+``make -f scripts/measure.mk measure`` (flat timing with all eight slices,
+extracted SPEF of both levels)::
+
+    session       setup WNS    setup TNS  count   hold WNS     hold TNS  count
+    func_SS           -53.0       -629.9     37       -6.4        -40.9     16
+    func_FF           205.3          0.0      0      -12.1      -1093.3    309
+    shift_SS         7100.8          0.0      0       22.3          0.0      0
+    shift_FF         7442.8          0.0      0        7.4          0.0      0
+
+    SS     clk      register both_levels   34314     458.1     563.4     529.9     638.5    108.6
+    FF     clk      register both_levels   34314     261.5     337.7     299.7     384.5     84.8
+    FAIL: SS: core skew across both levels 108.6 ps is over 100 ps
+
+The channels of the routed top hold no logic cell (``channels``), the SLVT
+share of the unit is 13.53% of logic cells, and ``make -f scripts/sim.mk
+scan-flush`` on the final netlists of both levels passes
+(``SCAN PASS 36 chains, 8192 shift cycles``). The budgets of this flat run
+are in ``doc/budgets.rst``.

@@ -1,0 +1,1 @@
+// placeholder: budgets.tcl only checks that this input exists

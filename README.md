@@ -20,36 +20,47 @@ the south edge.
 `rop_slice` is **signed off**: `signoff run signoff/rop_slice.toml` ends in
 SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
 not applicable), and its figures stand in `runs/signoff.csv`. `rop_top` is
-**not signed off**: it has its clock trees and routes globally with no
-overflow, but its detailed routing did not converge (402 router violations after
-pass 9, when it was stopped; run record rop_top route 2), so it has no GDS
-and no whole sign-off run yet. The RTL is frozen (see below). Open items are
-listed under "Open" and in `signoff/pending`.
+**not signed off**: it is routed, filled and streamed to GDS with the eight
+slices placed as the floorplan says, and its first whole sign-off run
+(run record rop_top route 3) ends in SIGNOFF FAIL with 12
+checks passed and 7 open: the detailed router does not converge where
+channel 12 opens into the strip and stops after six passes with 502
+violations there, which give 40 DRC markers and 49 shorts; setup misses by
+53 ps, hold by 11 ps, 661 pins are over the slew limit, and the top's IR drop
+is 6% against 2%. The RTL is frozen (see below). Open items are listed under
+"Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +8.3 ps after the ECO (sign-off passes) | rop_slice ECO 1 |
 | Hold at FF, slice | 0 | +10.7 ps | sign-off of rop_slice ECO 1 |
-| Core clock, top, after the tree at SS | 0.943 ns | WNS -9.0 ps, hold +9.2 ps (placement parasitics) | rop_top tree 4 |
+| Core clock, top, setup at SS, extracted | 0.943 ns | WNS -53.0 ps at 27 endpoints; +8.9 ps after the VT-swap ECO on a copy | sign-off of rop_top route 3; route 3 record |
+| Hold at FF, top | 0 | -11.3 ps at 28 endpoints | sign-off of rop_top route 3 |
+| Flat timing across both levels, SS and FF | met | setup -53.0 ps, hold -12.1 ps at FF (309 endpoints) | `make -f scripts/measure.mk flat-timing` on route 3 |
 | Sustained throughput | at least 12 samples a cycle | 14.78 | bench `workload`, sign-off bench check |
 | Write-out of a 32-bit tile | at most 320 cycles | 303 | bench `workload` |
 | Latency, acceptance to bank write | at most 12 cycles | 12 | bench `latency` |
 | Slice cells | limit 52,000 at synthesis | 31,609 synthesized, 35,680 placed | sign-off size check |
 | Slice outline | near 3:2 | 129.006 x 85.320 um, 1.512 | `make -f scripts/measure.mk slice-utilization` |
 | Slice utilization | 54% at start | 54.0% at start, 57.9% routed | same |
-| SLVT share of all cells | at most 32% | 13.5% (slice routed, top after the tree) | `make -f scripts/measure.mk slvt-share` |
+| SLVT share of all cells | at most 32% | 13.5% (both levels routed) | `make -f scripts/measure.mk slvt-share` on route 3 |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check |
-| Channels | plain, at most 12 um | 11.790 to 11.880 um wide; 1,093 logic cells in them in placement 7, none in placement 8 (not routed) | `make -f scripts/measure.mk channels` on rop_top place 7 and place 8 |
+| Channels | plain, at most 12 um | 11.790 to 11.880 um wide, no logic cell in them | `make -f scripts/measure.mk channels` on route 3 |
 | Idle power | under 15% of sustained | 4.12%, placed netlists without tree or parasitics (estimate) | `make -f scripts/sim.mk idle-power SIM_STAGE=placed` |
-| Scan chains | every chain flushes | all 36 chains, placed netlists | `make -f scripts/sim.mk scan-flush SIM_STAGE=placed` |
+| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on route 3 |
 | No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` |
-| Core skew across both levels | at most 100 ps | not measured (top not routed) | |
-| Static IR drop, top | 2.0% | not measured | |
+| Core skew across both levels | at most 100 ps | 108.6 ps at SS, 84.8 ps at FF | `make -f scripts/measure.mk core-skew` on route 3 |
+| Static IR drop, top | 2.0% | 5.94% VDD, 6.04% VSS | sign-off ir check of route 3 |
+| Routing and DRC, top | no violation | 502 router violations, 40 DRC markers (258 of 1,288 windows), 49 shorts | sign-off of route 3 |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 17/20 | sign-off mutants check |
 
-The slice figures come from the sign-off run on commit 3703356; the others
-from the runs named in `runs/`, made on the commits that added their rows.
+The slice figures come from the sign-off run on commit 3703356. The top's
+routed figures come from route 3 and its sign-off and measurement runs, made
+on the flow of the commit that added this paragraph (with
+`CHANNEL_BLOCKAGES=1` and `DETAILED_ROUTE_END_ITERATION=5` as its defaults);
+the others from the runs named in `runs/`, made on the commits that added
+their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
@@ -114,36 +125,38 @@ in `tests/cases/`.
 
 ## Open
 
-- `rop_top`: detailed routing, fill, GDS and the whole sign-off run. Global
-  routing left 253 overflows at the mouth of channel 12, where the buses of
-  four slices meet (run record rop_top route 1); with a tenth of the tracks
-  in reserve instead of a quarter it routes globally with no overflow, but
-  detailed routing did not converge: 12,745 violations after the first
-  pass, 402 after pass 9, each late pass 8 to 12 minutes on what is in
-  effect one thread (run record rop_top route 2). The guides of that global
-  route fill three quarters of all tracks at the mouth of channel 12, where
-  the two upper buses meet the pin groups of `u_slice1` and `u_slice2`; the
-  next step is to take traffic off that mouth. The
-  tree stage leaves -9.0 ps on the fragment and AXI inputs into their first
-  clock gates; `make -f flow/rop_top.mk eco` is the scripted VT-swap ECO for
-  the routed top, not yet run.
-- Flat timing across both levels, core skew, the top's IR drop and the
-  rebudget wait for the routed top; `doc/budgets.rst` holds the first budget
-  and a development run on estimated parasitics only.
+- `rop_top` routing: the detailed router leaves about 500 violations where
+  channel 12 opens into the strip (x 265 to 300 um, y 30 to 40 um), where
+  the buses of `u_slice5` and `u_slice6` meet the pin groups of `u_slice1`
+  and `u_slice2` (run records rop_top route 2 and route 3). The flow stops
+  it after six passes (`DETAILED_ROUTE_END_ITERATION=5`) so that fill, GDS
+  and sign-off run and list the misses. A cell keep-out under the mouth, a
+  taller strip and a wider mouth region did not lower the crowding at global
+  route (run records rop_top place 9 to 11): about 960 signals of four
+  slices meet within some 60 um there, and the next step is to split that
+  traffic (pin groups, layers or the floorplan of the centre).
+- `rop_top` timing and slews: setup -53.0 ps on long nets from the
+  distributor to the far link stages, 661 pins over the 320 ps slew limit,
+  hold -11.3 ps at FF. Slews estimated at placement came out lower than
+  extracted, and repair after global routing was off; the VT-swap ECO
+  (`make -f flow/rop_top.mk eco`) closes setup on a copy (+8.9 ps) but was
+  not in the judged database. A repeat of route 3 with repair after global
+  routing (`SKIP_INCREMENTAL_REPAIR=0`: 51 buffers on long nets, 309 hold
+  buffers, no overflow) is the next candidate.
+- `rop_top` IR drop: 5.94% on VDD at the slices' supply points and 6.04% on
+  VSS in the strip, against 2.0%; the path from the M9 bumps down to the
+  slices' M6 pins and the strip's VSS grid need work.
+- Core skew across both levels: 108.6 ps at SS (84.8 ps at FF) against
+  100 ps; the slices' register arrivals differ by about 40 ps from `u_slice3`
+  to `u_slice7`, so the slice lines need balancing on extracted wires.
+- The rebudget from the flat run on route 3 is recorded in
+  `doc/budgets.rst` and not adopted; adoption needs a new slice layout.
+- `runs/signoff.csv` has no rop_top row yet: the first whole run of the top
+  was not made with `--record`.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so flat timing in shift mode times only ungated
-  registers (sign-off itself times them).
-- Channels are plain only in placement 8 (variant `plain`,
-  `CHANNEL_BLOCKAGES=1`: channel rows and taps removed after global
-  placement), which reached global routing with no overflow, +0.6 ps setup
-  and one hold endpoint at -11.9 ps after the tree, but left the mouth of
-  channel 12 as crowded as before (run record rop_top place 8). The routed
-  attempt, placement 7, has 1,093 logic cells in the channels.
-- Both trees are deep: 296 ps inside the slice at SS and about 600 ps from
-  the top's clock pin to the slices' registers. On the global-routed top,
-  with estimated wires, the top's own registers spread over 88 ps (580 to
-  668 ps at SS, `make -f flow/rop_top.mk arrivals`), the slices' over about
-  65 ps each, so core skew across both levels will be near or over the
-  100 ps target; only the flat run on extracted parasitics measures it.
-- Idle power and the scan flush have run on placed netlists only.
+  registers (sign-off itself times them), and the budgets use the func
+  sessions.
+- Idle power has run on placed netlists only; the run on the final netlists
+  of route 3 follows.
 - Seven mutants survive the bench; `doc/verification.rst` gives each reason.
