@@ -203,6 +203,10 @@ self-test:
 	  $(SELF_TEST_CASES)/budgets/func_SS $(SELF_TEST_CASES)/budgets/func_FF)
 	@rm -rf $(SELF_TEST_OUT)/budgets_inputs && cp -r $(SELF_TEST_CASES)/budgets_inputs $(SELF_TEST_OUT)/ && \
 	  sed -i 's|@DIR@|$(SELF_TEST_OUT)/budgets_inputs|' $(SELF_TEST_OUT)/budgets_inputs/func_*/session.csv && \
+	  mkdir -p $(SELF_TEST_OUT)/budgets_inputs/layouts/a/parasitics $(SELF_TEST_OUT)/budgets_inputs/layouts/b && \
+	  for input in a/rop_top.v a/rop_slice.v b/rop_top.v a/parasitics/SS.spef a/parasitics/FF.spef; do \
+	    echo "placeholder: budgets.tcl only checks that this input exists" > $(SELF_TEST_OUT)/budgets_inputs/layouts/$$input; \
+	  done && \
 	  touch $(SELF_TEST_OUT)/budgets_inputs/func_*/session.csv
 	@$(call expect_failure,budgets_inputs,timed other netlists or parasitics,$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl \
 	  --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) --out $(SELF_TEST_OUT)/budgets_inputs/out \

@@ -1,1 +1,0 @@
-// placeholder: budgets.tcl only checks that this input exists
