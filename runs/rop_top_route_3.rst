@@ -151,5 +151,38 @@ extracted SPEF of both levels)::
 The channels of the routed top hold no logic cell (``channels``), the SLVT
 share of the unit is 13.53% of logic cells, and ``make -f scripts/sim.mk
 scan-flush`` on the final netlists of both levels passes
-(``SCAN PASS 36 chains, 8192 shift cycles``). The budgets of this flat run
-are in ``doc/budgets.rst``.
+(``SCAN PASS 36 chains, 8192 shift cycles``). ``make -f scripts/sim.mk
+idle-power`` on the same netlists with the TT parasitics of both levels
+(3,278 of the drivers left without parasitics by the SPEF files)::
+
+    POWER sustained total 160.1193 mW, macros 94.9990 mW, standard cells 65.1202 mW
+    POWER idle total 7.3723 mW, macros 4.1248 mW, standard cells 3.2475 mW
+    POWER PASS idle 4.99% of sustained, under 15%
+
+The budgets of this flat run are in ``doc/budgets.rst``.
+
+IR drop map
+-----------
+
+The sign-off ir check writes the voltage at every cell's supply pin
+(``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``). The worst drop in mV of
+the strip's cells in 40 by 10 um bins (x from the west edge, y from the
+south edge; the slices, each fed as one load at its centre, left out)::
+
+    VDD   x: 0     40    80   120   160   200   240   280   320   360   400   440   480   520
+    y  0     5.3   5.8   5.8   5.2   7.6  10.2  10.1   6.5   6.8   5.9   4.2   4.9   4.9   4.8
+    y 10     7.3   8.3   7.9   9.7   9.3  11.8  11.2   8.0   8.0   8.0   5.3   6.0   5.2   6.6
+    y 20    10.1  13.3   7.9   7.2   8.4  11.1   8.9   8.0   8.5   7.4   6.4   6.7   6.1  11.4
+    y 30     6.4   7.3   9.0   9.8  12.7  10.2  13.5  13.5  10.3   7.7   8.8   7.5   5.6   9.4
+    VSS
+    y  0    14.0  15.3  15.0  14.2  17.0  19.4  18.5  15.2  14.9  14.2  12.1  14.0  14.7  14.8
+    y 10    16.4  18.6  16.7  17.9  18.8  21.5  20.4  16.5  16.1  16.0  13.4  14.8  15.0  17.2
+    y 20    18.7  22.5  17.8  15.3  17.7  20.0  18.5  16.9  16.9  15.5  12.9  15.5  16.2  21.3
+    y 30    19.9  19.9  19.9  26.6  34.6  35.3  35.2  41.0  42.3  34.4  20.4  19.7  19.7  19.7
+
+On VDD the strip stays under 13.5 mV (1.9%) and the misses are the slices'
+own supply points (31 to 42 mV). On VSS the whole strip sits about 10 mV
+above VDD's drop, and the top band under the lower row of slices, x 120 to
+400 um, reaches 35 to 42 mV. Read, not yet explained: the VSS path from
+the strip's rails up to the M8 and M9 mesh under the slices' halo, and how
+the slices' return current shares it, are the first things to check.

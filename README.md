@@ -46,7 +46,7 @@ is 6% against 2%. The RTL is frozen (see below). Open items are listed under
 | SLVT share of all cells | at most 32% | 13.5% (both levels routed) | `make -f scripts/measure.mk slvt-share` on route 3 |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check |
 | Channels | plain, at most 12 um | 11.790 to 11.880 um wide, no logic cell in them | `make -f scripts/measure.mk channels` on route 3 |
-| Idle power | under 15% of sustained | 4.12%, placed netlists without tree or parasitics (estimate) | `make -f scripts/sim.mk idle-power SIM_STAGE=placed` |
+| Idle power | under 15% of sustained | 4.99% (standard cells, 3.25 of 65.12 mW), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 3 |
 | Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on route 3 |
 | No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` |
 | Core skew across both levels | at most 100 ps | 108.6 ps at SS, 84.8 ps at FF | `make -f scripts/measure.mk core-skew` on route 3 |
@@ -157,6 +157,4 @@ in `tests/cases/`.
   enable is held at 1, so flat timing in shift mode times only ungated
   registers (sign-off itself times them), and the budgets use the func
   sessions.
-- Idle power has run on placed netlists only; the run on the final netlists
-  of route 3 follows.
 - Seven mutants survive the bench; `doc/verification.rst` gives each reason.
