@@ -95,7 +95,9 @@ floorplan, constraint and supply checks and its views at three corners; the
 top's synthesis; and `signoff run --early` on the placed slice and on the
 synthesized top. A run from a clean checkout of commit 3703356 took 45
 minutes on 4 cores (`NUM_CORES=4`) and ended with exit status 0; on commit
-01a2cd8 it took about 37 minutes on 12 cores, also with exit status 0.
+01a2cd8 it took about 37 minutes on 12 cores, and on commit e169505 47
+minutes on 4 cores beside other runs, both also with exit status 0 (with an
+empty HOME).
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
