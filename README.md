@@ -22,8 +22,11 @@ SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
 not applicable), and its figures stand in `runs/signoff.csv`. `rop_top` is
 **not signed off**: it is routed, filled and streamed to GDS with the eight
 slices placed as the floorplan says, and its first whole sign-off run
-(run record rop_top route 3) ends in SIGNOFF FAIL with 12
-checks passed and 7 open: the detailed router does not converge where
+(run record rop_top route 3) ends in SIGNOFF FAIL: 12 checks passed, 10
+failed only on the pending rows that this first routed top made stale (they
+pass on it, and the rows are gone), record found no rop_top row in
+`runs/signoff.csv` (the run was not made with `--record`), and 7 are open:
+the detailed router does not converge where
 channel 12 opens into the strip and stops after six passes with 502
 violations there, which give 40 DRC markers and 49 shorts; setup misses by
 53 ps, hold by 11 ps, 661 pins are over the slew limit, and the top's IR drop
@@ -57,7 +60,7 @@ is 6% against 2%. The RTL is frozen (see below). Open items are listed under
 
 The slice figures come from the sign-off run on commit 3703356. The top's
 routed figures come from route 3 and its sign-off and measurement runs, made
-on the flow of the commit that added this paragraph (with
+on the flow of commit baf34b9 (with
 `CHANNEL_BLOCKAGES=1` and `DETAILED_ROUTE_END_ITERATION=5` as its defaults);
 the others from the runs named in `runs/`, made on the commits that added
 their rows.
