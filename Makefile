@@ -9,11 +9,11 @@ TOP_MAKE   = $(MAKE) --no-print-directory -f flow/rop_top.mk NUM_CORES=$(NUM_COR
 SLICE_PLACED = build/rop_slice/results/asap7/rop_slice/ci/3_place.odb
 TOP_SYNTH    = build/rop_top/results/asap7/rop_top/base/1_2_yosys.v
 
-.PHONY: ci ci-rtl ci-flow ci-early bench model slice top slice-final top-final \
+.PHONY: ci ci-rtl ci-flow ci-early unit bench model slice top slice-final top-final \
         signoff signoff-slice signoff-top measure handoff clean
 
 # CONTINUOUS INTEGRATION
-ci: ci-flow ci-rtl ci-early
+ci: ci-flow ci-rtl ci-early unit
 
 ci-rtl:
 	$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_rtl
@@ -29,6 +29,13 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/rop_top.toml -j $(NUM_CORES) --early $(TOP_SYNTH) --out build/signoff/ci_top_early
 
 # OWN SIMULATIONS AND MODELS
+# The unit benches of the blender, the register ring, the slice and the top
+unit:
+	tests/unit/blender/run.sh
+	tests/unit/ring/run.sh
+	tests/unit/slice/run.sh
+	tests/unit/top/run.sh
+
 bench:
 	tb/run.sh
 

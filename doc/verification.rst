@@ -47,6 +47,39 @@ its idle value in reset, that each word job writes its bank once, that a
 bank is read only for a word its tile wrote or by the resolve, that no bank
 is touched in core reset and that no bank is clocked while the unit is idle.
 
+Unit benches
+------------
+
+Four unit benches test parts of the design at their own ports, each with a
+``run.sh`` that prints ``N passed, M failed`` and fails on any failure.
+``make unit`` runs all four, and ``make ci`` runs it. Counts from runs on the
+commit that added this section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design under test
+     - Checks
+   * - ``tests/unit/blender``
+     - ``rop_blender`` alone
+     - 1,439,351 passed
+   * - ``tests/unit/ring``
+     - ``rop_register_ring`` alone; among its tests, the status words
+       through the synchronizers with the tile count started at 0xFFF0, so
+       that every bit of it turns
+     - 304 passed
+   * - ``tests/unit/slice``
+     - one ``rop_slice`` with the SRAM model
+     - 454 passed
+   * - ``tests/unit/top``
+     - ``rop_top`` with the slices' RTL
+     - 30 passed
+
+The slice and top benches had stopped building when the SRAM model began
+to count bank traffic in the bench package (``tb/rop_bench_pkg.sv``), which
+their scripts did not compile; they were not run in CI then, and now are.
+
 Mutants that survive
 --------------------
 
@@ -71,7 +104,11 @@ specification defines within a bench of this length.
        specification calls a sender error without a defined outcome
    * - top
      - ``rop_status_sync.v:74``, ``ring_tiles_done[14]`` stuck at 0
-     - needs 16,384 tiles, about 90 s of simulation for one run
+     - needs 16,384 tiles, about 90 s of simulation for one run. The ring's
+       unit bench catches it: with this mutation made by hand in a copy of
+       the RTL (lint's unused-signal warning switched off), 3 of its 304
+       tests failed, among them "STATUS through the synchronizers"; sign-off
+       plants its mutants in the main bench only
    * - top
      - ``rop_clock_gate.v:9``, test enable of one slice's blend-table gate
        stuck at 0

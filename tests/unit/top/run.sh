@@ -25,7 +25,8 @@ if [ -n "$SLICE_MODEL" ]; then
   slice_files="$SLICE_MODEL"
   plusargs="+standin"
 else
-  slice_files="$root/rtl/slice/*.v $root/tb/fakeram7_128x64.v"
+  # The SRAM model counts bank traffic in the bench package, which comes first
+  slice_files="$root/tb/rop_bench_pkg.sv $root/rtl/slice/*.v $root/tb/fakeram7_128x64.v"
 fi
 if [ -n "$RING_MODEL" ]; then
   ring_files="$RING_MODEL"
