@@ -95,12 +95,14 @@ machine, and rumur (Debian package) for `make model`.
 This runs, for both levels, the sign-off command's lock, design, bench,
 coverage and mutant checks; the slice flow through placement with its
 floorplan, constraint and supply checks and its views at three corners; the
-top's synthesis; and `signoff run --early` on the placed slice and on the
-synthesized top. A run from a clean checkout of commit 3703356 took 45
+top's synthesis; `signoff run --early` on the placed slice and on the
+synthesized top; and the four unit benches (`make unit`: blender, register
+ring, slice, top). A run from a clean checkout of commit 3703356 took 45
 minutes on 4 cores (`NUM_CORES=4`) and ended with exit status 0; on commit
 01a2cd8 it took about 37 minutes on 12 cores, and on commit e169505 47
 minutes on 4 cores beside other runs, both also with exit status 0 (with an
-empty HOME).
+empty HOME). `make unit`, added to it since, took 7 minutes on a clean
+checkout of d58f52e and passed.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
