@@ -186,3 +186,29 @@ above VDD's drop, and the top band under the lower row of slices, x 120 to
 400 um, reaches 35 to 42 mV. Read, not yet explained: the VSS path from
 the strip's rails up to the M8 and M9 mesh under the slices' halo, and how
 the slices' return current shares it, are the first things to check.
+
+Core skew by slice
+------------------
+
+The flat run's clock arrivals at SS, in ps (``core_skew.tcl``; skew is the
+larger of the spread of early and of late arrivals)::
+
+    scope          count   early min  early max   late min   late max   skew
+    top             4298       491.0      563.4      563.4      638.5   75.1
+    u_slice0        3752       464.8      525.3      537.4      606.3   68.9
+    u_slice1        3752       477.2      537.6      552.6      621.5   68.9
+    u_slice2        3752       470.0      530.5      544.8      613.7   68.9
+    u_slice3        3752       458.1      518.5      529.9      598.7   68.8
+    u_slice4        3752       479.2      539.6      551.0      619.9   68.9
+    u_slice5        3752       471.0      531.4      544.2      613.1   68.9
+    u_slice6        3752       482.3      542.8      557.4      626.2   68.8
+    u_slice7        3752       495.9      556.3      569.4      638.3   68.9
+    both_levels    34314       458.1      563.4      529.9      638.5  108.6
+
+Each slice's registers spread over 68.9 ps, and its line sets only where
+that window sits: from u_slice3, 39.6 ps early against u_slice7, to
+u_slice7, level with the top's latest registers. With every line as late
+as u_slice7's, the spread across both levels would be the top's own 75.1
+ps; the lines were padded to within 19.5 ps of each other on placement
+estimates (clock_root.tcl) and drifted apart on the routed wires. Padding
+them again on extracted delays is the next step for core skew.
