@@ -101,8 +101,9 @@ ring, slice, top). A run from a clean checkout of commit 3703356 took 45
 minutes on 4 cores (`NUM_CORES=4`) and ended with exit status 0; on commit
 01a2cd8 it took about 37 minutes on 12 cores, and on commit e169505 47
 minutes on 4 cores beside other runs, both also with exit status 0 (with an
-empty HOME). `make unit`, added to it since, took 7 minutes on a clean
-checkout of d58f52e and passed.
+empty HOME). With the unit benches added (`make unit`), `.ci/run` on a
+clean checkout of 2f5732c took 50 minutes on 4 cores beside other runs and
+ended with exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
