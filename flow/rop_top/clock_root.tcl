@@ -250,17 +250,17 @@ proc clock_root_attach {step buffer_cell delay_cell inner_ps tolerance} {
   estimate_parasitics -placement
 }
 
-# Delay cells at the root until the middle of the top's registers' arrivals is within tolerance
-# of the slices' registers: on the top's branch when the top is early, on the slices' when late.
+# Delay cells at the root until the mean of the top's registers' arrivals is within tolerance
+# of the slices' registers' mean: on the top's branch when the top is early, on the slices' when late.
 # The slices' branch drives the eight lines' first wires, some 480 um, so its delay cells are the
 # lines' own buffers.
 proc clock_root_balance_mean {delay_cell slice_delay_cell tolerance} {
   dict with ::clock_root_state {
     while {1} {
       set slice_mean [clock_root_slice_target]
-      set top_middle [clock_root_top_middle]
-      set gap [expr {$slice_mean - $top_middle}]
-      utl::info FLW 9604 [format "Top registers at %.1f ps, slice registers at %.1f ps" $top_middle $slice_mean]
+      set top_mean [clock_root_top_mean]
+      set gap [expr {$slice_mean - $top_mean}]
+      utl::info FLW 9604 [format "Top registers' mean at %.1f ps, slice registers' at %.1f ps" $top_mean $slice_mean]
       if {abs($gap) < $tolerance || $delays >= 64} break
       if {$gap > 0} {
         # The top's loads as they now stand: clock_groups.tcl may have put delay cells ahead of them

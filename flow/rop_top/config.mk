@@ -129,9 +129,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The slices' registers lie within 87 ps below their latest at SS (flat run of route 6), so the
-# top's registers aim at the middle, 44 ps before it; each gated group within 12 ps of that
-export CLOCK_SLICE_MIDDLE    ?= 44
+# The top's registers' mean arrival aims at the slices' registers' mean, which the flat run counts
+# port budgets from. On the flat run of route 7 at SS the slices' registers averaged 639.5 ps late
+# (596.9 midway between early and late) and the top's 577.4 (541.3): the top must come about 56 ps
+# later. Its tree read 6 ps later on placement estimates than routed, and the slices' pins read
+# 337.7 ps on the mean there, so the target on estimates is 337.7 + 290.1 (the slow view's
+# insertion) + 12 ps. The view's insertion is one figure, taken with the view's ideal input slew;
+# behind the top's long lines the routed slices ran 20 to 46 ps longer inside.
+export CLOCK_SLICE_OFFSET    ?= 12
+# Each gated group of the top within 12 ps of its latest
 export CLOCK_GROUP_TOLERANCE ?= 12
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10

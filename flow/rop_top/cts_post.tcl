@@ -1,12 +1,12 @@
 # SLICE BRANCHES AND ROOT BALANCE
 
-# Buffers every 60 um on the lines to the slices, BUFx2 steps to pad them. The top's registers
-# are balanced to the middle of the slices' registers, CLOCK_SLICE_MIDDLE ps before the slices'
-# latest register (the view's insertion delay).
+# Buffers every 60 um on the lines to the slices, BUFx2 steps to pad them. The top's registers'
+# mean arrival is balanced to the slices' registers' mean, taken as the slices' mean pin arrival
+# plus the view's insertion delay plus CLOCK_SLICE_OFFSET (config.mk gives its derivation).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_root_attach 60 BUFx12_ASAP7_75t_L BUFx2_ASAP7_75t_L \
-  [expr {[clock_root_slice_insertion $::env(SLICE_SS_LIB)] - $::env(CLOCK_SLICE_MIDDLE)}] 10
+  [expr {[clock_root_slice_insertion $::env(SLICE_SS_LIB)] + $::env(CLOCK_SLICE_OFFSET)}] 10
 
 # CLOCK GROUPS AND ROOT BALANCE
 source $::env(TOP_FLOW)/clock_groups.tcl
