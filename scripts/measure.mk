@@ -67,7 +67,8 @@ comma := ,
 
 # TARGETS
 
-.PHONY: measure flat-timing core-skew budgets slvt-share slice-utilization channels dev-views self-test
+.PHONY: measure flat-timing core-skew budgets slvt-share slice-utilization channels dev-views self-test \
+  budgets-self-test
 
 measure: flat-timing core-skew budgets slvt-share slice-utilization channels
 
@@ -263,9 +264,37 @@ self-test:
 	@$(call expect_failure,core_skew,core skew across both levels,$(TCLSH) $(MEASURE_SCRIPTS)/core_skew.tcl \
 	  --limit $(CORE_SKEW_LIMIT_PS) --slices "$(FLAT_SLICES)" --out $(SELF_TEST_OUT)/core_skew \
 	  $(SELF_TEST_CASES)/core_skew/func_SS)
+	@$(MAKE) --no-print-directory -f $(MEASURE_ROOT)/scripts/measure.mk budgets-self-test
+	@$(call expect_failure,slvt_share,rop_slice: SLVT share,$(SELF_TEST_MAKE) slvt-share $(SELF_TEST_ODBS))
+	@$(call expect_failure,slice_aspect,has an aspect of,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
+	@$(call expect_failure,slice_start,slice starting utilization,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
+	@$(call expect_failure,channel_width,wide$(comma) over,$(SELF_TEST_MAKE) channels $(SELF_TEST_ODBS))
+	@$(call expect_failure,channel_cells,row gap holds logic cells,$(SELF_TEST_MAKE) channels $(SELF_TEST_ODBS))
+	@echo "Self-test passed: every script fails on its bad input"
+
+# Budgets: two bad inputs that must fail and leave no fragment, and the fragment case, whose
+# expected files are worked out by hand in its README. Its variants have a malformed figure, which
+# must fail, and a group whose minimum passes its maximum, which must be reported.
+BUDGET_FRAGMENT_CASE     = $(SELF_TEST_CASES)/budgets_fragment
+BUDGET_FRAGMENT_EXPECTED ?= $(BUDGET_FRAGMENT_CASE)/expected
+BUDGET_FRAGMENT_OUT      = $(SELF_TEST_OUT)/budgets_fragment
+BUDGET_FRAGMENT_FILES    = rop_slice_budgets.sdc rop_slice_ports.toml
+
+# $(call budget_fragment_run,SESSIONS,OUT)
+budget_fragment_run = $(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl --slices "u_slice0 u_slice1" --margin 30 --out $(2) \
+  $(1)/func_SS $(1)/func_FF
+
+# $(call expect_no_fragment,NAME,OUT)
+expect_no_fragment = for file in $(BUDGET_FRAGMENT_FILES); do \
+    if [ -e $(2)/$$file ]; then echo "self-test $(1): wrote $$file from its bad input"; exit 1; fi; \
+  done
+
+budgets-self-test:
+	mkdir -p $(SELF_TEST_OUT)
 	@$(call expect_failure,budgets,has no ports of u_slice7,$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl \
 	  --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) --out $(SELF_TEST_OUT)/budgets \
 	  $(SELF_TEST_CASES)/budgets/func_SS $(SELF_TEST_CASES)/budgets/func_FF)
+	@$(call expect_no_fragment,budgets,$(SELF_TEST_OUT)/budgets)
 	@rm -rf $(SELF_TEST_OUT)/budgets_inputs && cp -r $(SELF_TEST_CASES)/budgets_inputs $(SELF_TEST_OUT)/ && \
 	  sed -i 's|@DIR@|$(SELF_TEST_OUT)/budgets_inputs|' $(SELF_TEST_OUT)/budgets_inputs/func_*/session.csv && \
 	  mkdir -p $(SELF_TEST_OUT)/budgets_inputs/layouts/a/parasitics $(SELF_TEST_OUT)/budgets_inputs/layouts/b && \
@@ -276,9 +305,38 @@ self-test:
 	@$(call expect_failure,budgets_inputs,timed other netlists or parasitics,$(TCLSH) $(MEASURE_SCRIPTS)/budgets.tcl \
 	  --slices "$(FLAT_SLICES)" --margin $(BUDGET_MARGIN_PS) --out $(SELF_TEST_OUT)/budgets_inputs/out \
 	  $(SELF_TEST_OUT)/budgets_inputs/func_SS $(SELF_TEST_OUT)/budgets_inputs/func_FF)
-	@$(call expect_failure,slvt_share,rop_slice: SLVT share,$(SELF_TEST_MAKE) slvt-share $(SELF_TEST_ODBS))
-	@$(call expect_failure,slice_aspect,has an aspect of,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
-	@$(call expect_failure,slice_start,slice starting utilization,$(SELF_TEST_MAKE) slice-utilization $(SELF_TEST_ODBS))
-	@$(call expect_failure,channel_width,wide$(comma) over,$(SELF_TEST_MAKE) channels $(SELF_TEST_ODBS))
-	@$(call expect_failure,channel_cells,row gap holds logic cells,$(SELF_TEST_MAKE) channels $(SELF_TEST_ODBS))
-	@echo "Self-test passed: every script fails on its bad input"
+	@$(call expect_no_fragment,budgets_inputs,$(SELF_TEST_OUT)/budgets_inputs/out)
+
+# Fragment case: files and findings as expected, with the run time taken out
+	@rm -rf $(BUDGET_FRAGMENT_OUT) && mkdir -p $(BUDGET_FRAGMENT_OUT)/seen
+	@$(call budget_fragment_run,$(BUDGET_FRAGMENT_CASE),$(BUDGET_FRAGMENT_OUT)) > $(BUDGET_FRAGMENT_OUT).log 2>&1 \
+	  || { echo "self-test budgets_fragment: failed on its good input"; tail -n 5 $(BUDGET_FRAGMENT_OUT).log; exit 1; }
+	@grep '^FINDING' $(BUDGET_FRAGMENT_OUT).log > $(BUDGET_FRAGMENT_OUT)/seen/findings.txt; \
+	for file in $(BUDGET_FRAGMENT_FILES); do \
+	  sed '1s/([0-9-]* [0-9:]* UTC)/(TIME)/' $(BUDGET_FRAGMENT_OUT)/$$file > $(BUDGET_FRAGMENT_OUT)/seen/$$file || exit 1; \
+	done; \
+	for file in $(BUDGET_FRAGMENT_FILES) findings.txt; do \
+	  diff $(BUDGET_FRAGMENT_EXPECTED)/$$file $(BUDGET_FRAGMENT_OUT)/seen/$$file \
+	    || { echo "self-test budgets_fragment: $$file is not as expected (diff above)"; exit 1; }; \
+	done; \
+	echo "self-test budgets_fragment: fragment, port entries and findings as expected"
+
+# Malformed figure, run into the same folder: the fragment written above must go
+	@rm -rf $(SELF_TEST_OUT)/budgets_malformed && cp -r $(BUDGET_FRAGMENT_CASE) $(SELF_TEST_OUT)/budgets_malformed && \
+	  sed -i '/^u_slice1,rst_n,/s/,1,[0-9.]*,/,1,late,/' $(SELF_TEST_OUT)/budgets_malformed/func_FF/ports.csv
+	@$(call expect_failure,budgets_malformed,rst_n: .late. is not a number,\
+	  $(call budget_fragment_run,$(SELF_TEST_OUT)/budgets_malformed,$(BUDGET_FRAGMENT_OUT)))
+	@$(call expect_no_fragment,budgets_malformed,$(BUDGET_FRAGMENT_OUT))
+
+# Minimum above maximum: reported, and the files still written
+	@rm -rf $(SELF_TEST_OUT)/budgets_window && cp -r $(BUDGET_FRAGMENT_CASE) $(SELF_TEST_OUT)/budgets_window && \
+	  sed -i '/,q_credit,/s/,[-0-9.]*,\([0-9.]*,[0-9.]*\)$$/,-2000.0,\1/' $(SELF_TEST_OUT)/budgets_window/func_*/ports.csv
+	@$(call budget_fragment_run,$(SELF_TEST_OUT)/budgets_window,$(SELF_TEST_OUT)/budgets_window/out) \
+	  > $(SELF_TEST_OUT)/budgets_window.log 2>&1 \
+	  && grep -q 'FINDING: Credit: new budget 2150 / 300, its maximum 300 is below its minimum 2150' \
+	    $(SELF_TEST_OUT)/budgets_window.log \
+	  && grep -q 'output_ns = \[2.15, 0.3\]' $(SELF_TEST_OUT)/budgets_window/out/rop_slice_ports.toml \
+	  || { echo "self-test budgets_window: Credit's window not reported or not written"; \
+	    tail -n 5 $(SELF_TEST_OUT)/budgets_window.log; exit 1; }
+	@echo "self-test budgets_window: reports the Credit minimum above its maximum"
+	@echo "Self-test passed: budgets.tcl writes the expected fragment and fails on each bad input"
