@@ -448,17 +448,45 @@ these targets:
   tree itself, is clocked within 12 ps of the latest group. Gated groups
   that meet a slice port (link stages, receive FIFOs, the gates' enable
   flops) are such groups like any other.
-* The middle of the top's registers is within 10 ps of the middle of the
-  slices' registers. The eight slice pins are within 14 ps of each other
-  after padding.
+* The mean clock arrival of the top's registers is within 10 ps of the
+  slices' registers' mean. The eight slice pins are within 14 ps of each
+  other after padding.
 
-The slices' middle is taken as the mean slice pin arrival plus the slice
-view's insertion delay (its latest register) less half the slices' spread,
-44 ps. On route 7 the routed slices' middle came out 52 ps later than that
-estimate (635 against 583 ps at SS), and the top's registers spread over
-52.5 ps once routed, against 25 ps estimated after the tree. The estimate
-must be moved by that much before the next tree; until then core skew is
-123.8 ps at SS (flat run on route 7).
+The mean is the figure that matters twice: the port budgets of both levels
+count from it, and with the top's registers centred on the slices' window
+the top's 52 ps spread keeps about 20 ps from either edge. While the tree is
+built only placement estimates exist, so the slices' mean is taken as the
+mean slice pin arrival plus the slow view's insertion delay (its latest
+register, 290.1 ps) plus a correction of 12 ps (``CLOCK_SLICE_OFFSET``).
+The correction comes from the flat run on route 7 at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement estimate
+     - Routed, flat
+   * - Top registers, mean late arrival
+     - 583.5 ps
+     - 577.4 ps
+   * - Slice pins, mean late arrival
+     - 337.7 ps
+     - 352.7 ps
+   * - Slice registers, mean late arrival
+     -
+     - 639.5 ps
+
+In the flat run the slices' registers sit 286.8 ps after their pins on the
+mean and up to 323 ps at the latest, against the view's 290.1 ps for the
+latest, because the view gives the insertion as one figure at its own input
+slew and the top's long lines deliver a slower edge. With the pins 15 ps
+later once routed and the top's tree 6 ps earlier, the estimate should aim
+286.8 + 15 + 6 = 307.8 ps after the slice pins, the view's insertion plus
+17.7 ps. Route 8 was built with 12 ps, which had the 6 ps of the top's tree
+the wrong way round, so its top's mean aims about 6 ps early, inside the
+10 ps tolerance.
+Route 7 aimed at the slices' middle 44 ps before the view's latest register
+instead, and its top came out 52 ps early (core skew 123.8 ps at SS).
 
 Fine-grained gates sit on register groups that share an enable. In the
 slice these are the input buffer entries, the lane data registers, the

@@ -132,10 +132,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The top's registers' mean arrival aims at the slices' registers' mean, which the flat run counts
 # port budgets from. On the flat run of route 7 at SS the slices' registers averaged 639.5 ps late
 # (596.9 midway between early and late) and the top's 577.4 (541.3): the top must come about 56 ps
-# later. Its tree read 6 ps later on placement estimates than routed, and the slices' pins read
-# 337.7 ps on the mean there, so the target on estimates is 337.7 + 290.1 (the slow view's
-# insertion) + 12 ps. The view's insertion is one figure, taken with the view's ideal input slew;
-# behind the top's long lines the routed slices ran 20 to 46 ps longer inside.
+# later. The specification derives the offset (Clock balance across the levels): 17.7 ps by that
+# run, 12 ps as route 8 was built, which leaves the top's mean about 6 ps early.
 export CLOCK_SLICE_OFFSET    ?= 12
 # Each gated group of the top within 12 ps of its latest
 export CLOCK_GROUP_TOLERANCE ?= 12
