@@ -78,6 +78,8 @@ final: place
 # flow's own finish target follows the dates of every input, and on route 6, whose slice views were
 # newer than its synthesis, it ran the top again from synthesis over the repaired database.
 # eco-swaps only chooses the swaps (eco_swaps.tcl).
+# Nets that the detailed router's last pass still marks are then rerouted alone on a cropped
+# scratch copy, and only their new wires come back (eco_reroute.tcl, flow/common/eco_wires.tcl).
 # Hold buffers need the detailed router again, whose first pass alone took 31 minutes on the
 # routed top of route 6 with 4 threads, so they mend only hold below ECO_BUFFER_HOLD_MARGIN; the
 # flavour swaps keep the full margin.
@@ -98,6 +100,10 @@ eco:
 	  $(TOP_ECO_ENV) $(call top_run,$(PROJECT_DIR)/flow/rop_top/eco.tcl,eco_route) $(TOP_ECO_CORNERS) && \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_pre_eco.odb && \
 	  mv $(TOP_RESULTS)/6_1_fill_eco.odb $(TOP_RESULTS)/6_1_fill.odb; }
+	test -f $(TOP_RESULTS)/6_1_fill_pre_reroute.odb || { \
+	  $(call top_run,$(PROJECT_DIR)/flow/rop_top/eco_reroute.tcl,eco_reroute) && \
+	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_pre_reroute.odb && \
+	  mv $(TOP_RESULTS)/6_1_fill_rerouted.odb $(TOP_RESULTS)/6_1_fill.odb; }
 	$(TOP_ORFS) do-6_report do-gds
 
 # One stage of the flow by name, whatever the dates of its inputs, for a restart from the saved
