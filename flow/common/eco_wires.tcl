@@ -352,6 +352,89 @@ proc eco_wires_release_rules {keep} {
   return $released
 }
 
+# Wires on a rule that widens a layer are read back at the default width, so a new wire could
+# pass as close to a wide clock line as to a thin one (route 7: three M4 spacing faults against
+# clock_slice7's line in channel 23, seen only by sign-off). Each wide segment in the window gets
+# an obstruction of its true outline in the scratch copy.
+proc eco_wires_wide_obstructions {window keep} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getName] in $keep || [$net getWire] eq "NULL"} continue
+    set layer ""
+    set rule_name ""
+    set last {}
+    foreach step [eco_wires_decode [$net getWire]] {
+      switch [lindex $step 0] {
+        path {
+          set layer [$tech findLayer [lindex $step 1]]
+          set rule_name ""
+          set last {}
+        }
+        junction {
+          set layer [$tech findLayer [lindex $step 2]]
+          set rule_name ""
+          set last {}
+        }
+        rule {
+          set rule_name [lindex $step 1]
+        }
+        point {
+          set here [lrange $step 2 3]
+          set width [eco_wires_rule_width $rule_name $layer]
+          if {$width > 0 && $last ne "" && $last ne $here} {
+            set half [expr {$width / 2}]
+            lassign $last x1 y1
+            lassign $here x2 y2
+            set box [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                       [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+            if {[eco_wires_overlaps $window {*}$box]} {
+              odb::dbObstruction_create $block $layer {*}$box
+              incr count
+            }
+          }
+          set last $here
+        }
+        via - tech_via {
+          # The path goes on from the via's position on its other layer
+          if {[lindex $step 0] eq "via"} {
+            set via [$block findVia [lindex $step 2]]
+          } else {
+            set via [$tech findVia [lindex $step 2]]
+          }
+          if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+            set layer [$via getTopLayer]
+          } else {
+            set layer [$via getBottomLayer]
+          }
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Width that a rule gives a layer where it is wider than the default, else 0
+proc eco_wires_rule_width {rule_name layer} {
+  if {$rule_name eq ""} {
+    return 0
+  }
+  set rule [[ord::get_db_block] findNonDefaultRule $rule_name]
+  if {$rule eq "NULL"} {
+    set rule [[ord::get_db_tech] findNonDefaultRule $rule_name]
+  }
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} {
+    return 0
+  }
+  return [$layer_rule getWidth]
+}
+
 # SCRATCH SESSION
 
 # Markers of the router's report that name a rerouted net, the others in the window and those
@@ -394,6 +477,8 @@ proc eco_wires_scratch {} {
 
   set wires [eco_wires_snapshot]
   eco_wires_crop $window $names $wires
+  set wide [eco_wires_wide_obstructions $window $names]
+  utl::info FLW 9872 "ECO wires: $wide wide clock segments held by obstructions of their true width"
   set released [eco_wires_release_rules $names]
   utl::info FLW 9855 "ECO wires: spacing rules of $released held nets released in the scratch copy"
 
