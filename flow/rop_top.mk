@@ -84,7 +84,7 @@ final: place
 # routed top of route 6 with 4 threads, so they mend only hold below ECO_BUFFER_HOLD_MARGIN; the
 # flavour swaps keep the full margin.
 TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=12 \
-  ECO_BUFFER_HOLD_MARGIN=0 \
+  ECO_BUFFER_HOLD_MARGIN=0 ECO_ROUTE_SCRATCH=1 \
   ECO_CLOCK_TRIM=$(PROJECT_DIR)/flow/rop_top/clock_trim.tcl ECO_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=60
 # The typical corner times the clock slew; the platform's typical Liberty is named in the flow's
 # own make, hence the doubled dollar

@@ -300,6 +300,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0; 807 crowded global cells at the mouth of channel 12
      - 1 router violation (M2 spacing at ``u_slice3``'s edge), 0 DRC markers, 0 shorts
      - 76%
+   * - rop_top route 7 reroute (the marked net rerouted alone on a cropped scratch copy)
+     - route 7's ECO database with ``net7688`` rerouted, GDS; whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +16.0 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0 router violations, 0 DRC markers, 0 shorts
+     - 76%
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -37,4 +37,4 @@ rop_top,power_mw,199.466
 rop_top,setup_slack_ns,0.015992
 rop_top,synth_cells,20272
 rop_top,timed_endpoints,25184
-rop_top,wire_length_um,551517
+rop_top,wire_length_um,551516

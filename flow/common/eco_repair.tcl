@@ -508,6 +508,14 @@ proc eco_place_and_route {changed} {
   set added [llength [lsearch -all [dict values $changed] added]]
   utl::info FLW 9830 "ECO: $added cells added and [expr {[dict size $changed] - $added}] resized, wires of [eco_destroy_wires $nets] of their [llength $nets] nets destroyed"
   global_route -end_incremental
+
+  # A routed top is rerouted on a cropped scratch copy (eco_wires.tcl): a new router session over
+  # the whole top flags the tapered pin pieces of its CTS rule nets and rewrites them
+  if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_SCRATCH) == 1} {
+    eco_reroute_nets [lmap net $nets {$net getName}]
+    utl::info FLW 9834 "ECO: routed with no violation"
+    return
+  }
   eco_detailed_route
 
   set iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]

@@ -23,22 +23,22 @@ SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
 not applicable), and its figures stand in `runs/signoff.csv` (run record
 rop_slice route 2).
 
-`rop_top` is **not signed off**. Route 7 (run record rop_top route 7) is
-routed, repaired by its ECO's flavour swaps and streamed to GDS. Its whole
-sign-off run with `--record` ends in SIGNOFF OPEN: 28 checks pass, among
-them slack (setup +16.0 ps, hold +7.3 ps), electrical (no pin over the
-slew limit), clocks, ir (1.25% and 1.41%), drc and lvs. One check is open:
-the detailed router left one M2 spacing fault, between a net that climbs
-channel 23 and the edge of `u_slice3`, after its 64 passes.
+`rop_top` is **signed off by sign-off, with two of the project's own
+checks open**. Route 7 (run record rop_top route 7), with the one net that
+its detailed router left marked rerouted by the ECO stage (run record
+rop_top route 7 reroute, variant `r7d`), ends its whole sign-off run with
+`--record` in SIGNOFF PASS: 29 checks pass, among them slack (setup
++16.0 ps, hold +7.3 ps), electrical, clocks, ir (1.25% and 1.41%),
+routing (no router violation), drc and lvs.
 
 The project's own measurements on route 7 leave two misses. Core skew
 across both levels is 123.8 ps at SS against 100 ps: the top's registers
-now lie within 52.5 ps of one another, but 52 ps before the middle of the
+lie within 52.5 ps of one another, but 52 ps before the middle of the
 slices'. Flat timing misses setup by 39.0 ps at 9 endpoints, all at ports,
 since the flat run counts port budgets from the mean clock of both levels;
-every path between the levels passes flat, and hold passes. The RTL is
-frozen (see below). Open items are listed under "Open" and in
-`signoff/pending`.
+every path between the levels passes flat, and hold passes. Route 8 aims
+the top's tree at the slices' mean to close both. The RTL is frozen (see
+below). Open items are listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ frozen (see below). Open items are listed under "Open" and in
 | No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` |
 | Core skew across both levels | at most 100 ps | 123.8 ps at SS, 100.7 ps at FF (route 6: 129.3 and 79.4 ps) | `make -f scripts/measure.mk core-skew` on route 7 |
 | Static IR drop, top | 2.0% | 1.25% VDD, 1.41% VSS (route 6: 2.56%, 2.52%); with the slice's 0.70%, 1.95% and 2.11% of the 3% per rail | sign-off of route 7 |
-| Routing, DRC and LVS, top | no violation | 1 router violation (M2 spacing at `u_slice3`'s edge); 0 DRC markers; LVS clean (route 6: 0, 0, clean) | sign-off of route 7 |
+| Routing, DRC and LVS, top | no violation | 0 router violations after the ECO's reroute of `net7688` (route 7 before it: 1); 0 DRC markers; LVS clean | sign-off of route 7 rerouted (`r7d`) |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (top on commit 0a79f4d) |
 
@@ -73,7 +73,10 @@ commit d75958f (recorded in commit 1800cbc). The top's sign-off figures
 come from route 7, made on the flow of commit acfc18a with the global
 route of fb196da and the ECO target of d13bf6b as changed in the commit
 that records route 7, and its whole sign-off run on that commit (recorded
-in it). Flat timing, core skew, SLVT and channels are measured on route
+in it). The routing row and the SIGNOFF PASS come from the whole sign-off run
+on route 7 rerouted (variant `r7d`), made with the reroute stage of commit
+b6bf013 and recorded in the commit that adds its run record; its other
+figures equal route 7's. Flat timing, core skew, SLVT and channels are measured on route
 7's sign-off netlists and parasitics, as are the scan flush and idle
 power; the others come from the runs named in `runs/`, made on
 the commits that added their rows.
@@ -176,15 +179,6 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
-- `rop_top` routing: on route 7 the detailed router left one M2 spacing
-  fault after its 64 passes, between `net7688` (from the strip up channel
-  23 to `u_slice7`'s `q_data[126]`) and the edge of `u_slice3`. KLayout's
-  DRC on the merged GDS finds nothing there. Rerouting the net alone on a
-  copy of the routed database made the router's first pass find 1,688
-  faults in wiring that had been clean (18 minutes on 8 threads), so it
-  was stopped; a fresh router session does not read the routed top as the
-  flow left it, which any ECO at the top that adds a wire must first
-  overcome.
 - Core skew across both levels: 123.8 ps at SS on route 7 against 100 ps
   (route 6: 129.3 ps). The top's registers are level (556.1 to 608.6 ps,
   against 543.3 to 672.6 ps on route 6), and the slices' lie within
@@ -199,12 +193,12 @@ scan-flush reset-four-state idle-power`; `self-test` and
   top's port registers; with the top's registers at the slices' middle
   the two agree. Every path between the levels passes flat, and hold
   passes (+4.2 ps at FF).
-- The top's ECO stage adds hold buffers, resizes drivers and splits clock
-  leaves, and routes them incrementally, but that routing has not yet run
-  to its end on a routed top: on route 6's database it was stopped after
-  71 minutes in its second pass, since the router's first pass found 936
-  M1 and M2 spacing faults in wiring that the ECO had not touched. Route 7
-  needed no added cell.
+- The top's ECO stage reroutes the nets that the detailed router leaves
+  marked on a cropped scratch copy (`flow/common/eco_wires.tcl`), which
+  mended route 7. Cells that the ECO adds (hold buffers, drivers) are routed
+  the same way (`ECO_ROUTE_SCRATCH`), but that path has not run to its end:
+  its one try, with 17 hold buffers forced on route 7, was stopped by the
+  machine's memory limit beside a detailed route.
 - The rebudget from the flat run on route 3 is recorded in
   `doc/budgets.rst` and not adopted. It must come from a flat run in which
   core skew holds, and adoption needs a new slice layout, its views and
