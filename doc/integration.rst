@@ -9,11 +9,14 @@ register ring. Each unit is one hard block, ``rop_top``, that contains its
 eight ``rop_slice`` partitions. Its ports and registers are specified in the
 Velar-ROP interface specification.
 
-``rop_slice`` is signed off, and ``rop_top`` is not. Its last route (run
-record rop_top route 7, flow variant ``r7a``) meets setup, hold, slew,
-clock and IR limits in sign-off, but keeps one router spacing fault, and
-measures 123.8 ps of core skew across both levels against 100 ps. Figures
-marked "route 7" below come from that route and its sign-off run, and will
+``rop_slice`` is signed off. ``rop_top``'s last route (run record rop_top
+route 8, flow variant ``r8``) ends its whole sign-off in SIGNOFF PASS, but
+two of the project's own checks stay open across both levels: core skew
+is 101.2 ps at SS against 100 ps, and flat timing misses setup by 23.9 ps
+at four scan inputs and hold by 12.6 ps at FF into the receive FIFOs.
+Figures marked "route 8" below come from that route and its sign-off run;
+figures marked "route 7" come from the route before it, with the same
+floorplan, pins and scan chains, where route 8 gave no figure. All will
 change with the next route of the top. Figures marked "route 6" come from
 the route before it, on the same floorplan, pins and scan chains. Figures that
 rest on the typical-only SRAM view are estimates.
@@ -105,18 +108,18 @@ from the bumps. It is shared between the levels, since their drops add:
      - sign-off of rop_slice route 2
    * - ``rop_top``
      - 2.0%
-     - 1.25% VDD (8.75 mV), 1.41% VSS (9.89 mV), in the strip's top row
-     - sign-off of route 7
+     - 1.25% VDD, 1.38% VSS, in the strip's top row
+     - sign-off of route 8
    * - unit
      - 3%
-     - 2.11% at most, the sum of the two
+     - 2.08% at most, the sum of the two
      -
 
 The drop of the GPU's grid and package ahead of the bumps is not part of
 the 3%. The analysis feeds each slice's whole current at its supply points,
 and uses 1.2 mW for each of the 32 SRAMs. The unit drew 199.5 mW in the
 sustained workload at TT, 186.9 mW of it in the eight slices (sign-off of
-route 7, an estimate).
+route 7, an estimate; route 8: 199.5 mW).
 
 Clocks
 ------
@@ -127,7 +130,7 @@ are fed. The port budgets below count from the mean clock arrival at the
 unit's own registers, so the GPU balances its tree against that insertion
 delay, which the unit's Liberty views carry as their clock tree arcs.
 
-.. list-table:: Clocks, with insertion as the mean arrival at the port registers (sign-off of route 7)
+.. list-table:: Clocks, with insertion as the mean arrival at the port registers (sign-off of route 7; route 8 at SS: 580.4 ps)
    :header-rows: 1
 
    * - Clock
@@ -147,10 +150,13 @@ delay, which the unit's Liberty views carry as their clock tree arcs.
      -
      - Scan shift
 
-Measured flat across both levels on route 7 at SS, the slices' registers
-see ``clk`` between 589.4 and 679.9 ps and the top's between 556.1 and
-608.6 ps, so core skew is 123.8 ps against the specification's 100 ps. The
-top's port registers lie within 29.8 ps of their mean.
+Route 8's tree is 39 ps later at SS than route 7's at the port registers,
+since it aims the top's registers at the slices' mean; its TT and FF
+insertion were not read before the route was lost with its machine.
+Measured flat across both levels on route 8 at SS, the slices' registers
+see ``clk`` between 549.5 and 641.1 ps and the top's between 596.0 and
+650.7 ps, so core skew is 101.2 ps against the specification's 100 ps
+(82.3 ps at FF). The top's port registers lie within 27.9 ps of their mean.
 
 ``ring_clk`` has no phase or frequency relation to ``clk``. Every crossing
 between them is inside the unit, through an 8-entry Gray-pointer FIFO and
@@ -235,8 +241,8 @@ setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
 
 ``frag_ready`` comes straight from a register, and the AXI outputs come from
 a register stage at the east edge. ``test_mode`` and ``scan_en`` are static
-in every mode and have no budget. Setup of route 7 is met at every corner
-(+16.0 ps at SS), and hold at FF (+7.3 ps).
+in every mode and have no budget. Setup of route 8 is met at every corner
+(+11.1 ps at SS), and hold at FF (+2.8 ps).
 
 Test
 ----
@@ -355,10 +361,11 @@ neighbours keep the constraint set's terms.
 
 The budgets count from the mean clock arrival at the slice's registers. The
 rebudget from flat timing is recorded in the Velar-ROP slice port budgets
-note and not adopted. Flat timing of route 7 passes every path between
-the levels (setup +54.2 ps, hold +47.1 ps at their worst). It misses setup
-by 39.0 ps at top ports only, since the flat run counts the port budgets
-from the mean clock of both levels' registers.
+note and not adopted. Flat timing of route 8 passes every path into the
+slices (setup +22.1 ps, hold +48.3 ps at their worst) and setup out of
+them (+209.6 ps), but misses hold by 12.6 ps at FF out of them into the
+receive FIFOs, where the slice's fast view is about 15 ps optimistic, and
+setup by 23.9 ps at four scan inputs to the upper slices.
 
 Hand-off views
 --------------

@@ -308,6 +308,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0
      - 0 router violations, 0 DRC markers, 0 shorts
      - 76%
+   * - rop_top route 8 (the top's mean clock arrival aimed at the slices' mean)
+     - routed (0 violations after pass 9), ECO (swaps only), GDS; whole sign-off with ``--record``: SIGNOFF PASS, 29 passed; flat setup -23.9 ps and hold -12.6 ps, core skew 101.2 ps at SS
+     - +11.1 ps after the ECO (+9.8 ps at global route)
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 router violations, 0 DRC markers, 0 shorts
+     - 76%
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -9,9 +9,9 @@ copies of one hardened slice partition (`rop_slice`, two blend lanes and four
 128x64 SRAMs each) and a top level (`rop_top`) that holds the fragment input,
 the distributor, the register ring and the write-out.
 
-![rop_top, routed](runs/rop_top_route_7.png)
+![rop_top, routed](runs/rop_top_route_8.png)
 
-The picture is the assembled top as routed in run rop_top route 7: the
+The picture is the assembled top as routed in run rop_top route 8: the
 eight slices in two rows of four, the strip of top logic along the south
 edge, the three channels between the lower slices and the row gap, with
 no cell in them.
@@ -24,32 +24,34 @@ not applicable), and its figures stand in `runs/signoff.csv` (run record
 rop_slice route 2).
 
 `rop_top` is **signed off by sign-off, with two of the project's own
-checks open**. Route 7 (run record rop_top route 7), with the one net that
-its detailed router left marked rerouted by the ECO stage (run record
-rop_top route 7 reroute, variant `r7d`), ends its whole sign-off run with
-`--record` in SIGNOFF PASS: 29 checks pass, among them slack (setup
-+16.0 ps, hold +7.3 ps), electrical, clocks, ir (1.25% and 1.41%),
-routing (no router violation), drc and lvs.
+checks open**. Route 8 (run record rop_top route 8, variant `r8`) ends its
+whole sign-off run with `--record` in SIGNOFF PASS: 29 checks pass, among
+them slack (setup +11.1 ps, hold +2.8 ps), electrical, clocks, ir (1.25%
+and 1.38%), routing (no router violation), drc and lvs. Route 7, with the
+one net that its detailed router left marked rerouted by the ECO stage
+(run record rop_top route 7 reroute, variant `r7d`), passed the same way.
 
-The project's own measurements on route 7 leave two misses. Core skew
-across both levels is 123.8 ps at SS against 100 ps: the top's registers
-lie within 52.5 ps of one another, but 52 ps before the middle of the
-slices'. Flat timing misses setup by 39.0 ps at 9 endpoints, all at ports,
-since the flat run counts port budgets from the mean clock of both levels;
-every path between the levels passes flat, and hold passes. Route 8 aims
-the top's tree at the slices' mean to close both. The RTL is frozen (see
-below). Open items are listed under "Open" and in `signoff/pending`.
+The project's own measurements on route 8 leave two misses. Core skew
+across both levels is 101.2 ps at SS against 100 ps (route 7: 123.8 ps):
+the top's tree now aims at the slices' mean register arrival, and the
+routed top came out 18 ps later than the slices. Flat timing misses setup
+by 23.9 ps at four scan inputs to the upper slices and hold by 12.6 ps at
+FF at 146 receive-FIFO entries fed by slice outputs, where the top's
+sign-off on the slice's fast view finds +2.8 ps. Route 9, built by `make
+signoff` from a clean checkout, carries the fix of each cause (run record
+rop_top route 8, Diagnosis). The RTL is frozen (see below). Open items
+are listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +12.7 ps after the ECO's 25 swaps (sign-off passes) | sign-off of the slice of commit 1800cbc |
 | Hold at FF, slice | 0 | +9.0 ps | same |
 | Slice output slew, 20 fF | 120 ps at the pin | 80.4 ps (r_valid) | same |
-| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +16.0 ps after the ECO (route 6: +13.1 ps) | sign-off of rop_top route 7 |
-| Hold at FF, top | 0 | +7.3 ps (route 6: -0.8 ps at 1) | sign-off of route 7 |
-| Slew, top | 320 ps at SS | none over, worst 278 ps (route 6: 17 over, worst 406 ps) | sign-off of route 7 |
-| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 45.9 ps; port skew 29.8 ps against 47.15 ps (route 6: 2 pins at 70 ps) | sign-off of route 7 |
-| Flat timing across both levels, SS and FF | met | setup -39.0 ps at 9 endpoints, all from ports (`axi_wready`, `scan_in`); hold +4.2 ps at FF; paths between the levels +54.2 ps setup, +47.1 ps hold (route 6: -42.6 and -6.7 ps) | `make -f scripts/measure.mk flat-timing` on route 7 |
+| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +11.1 ps after the ECO (route 7: +16.0 ps) | sign-off of rop_top route 8 |
+| Hold at FF, top | 0 | +2.8 ps (route 7: +7.3 ps) | sign-off of route 8 |
+| Slew, top | 320 ps at SS | none over (route 7: worst 278 ps; route 6: 17 over, worst 406 ps) | sign-off of route 8 (electrical check) |
+| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 45.96 ps; port skew 27.9 ps against 47.15 ps (route 7: 45.9 and 29.8 ps) | sign-off of route 8 |
+| Flat timing across both levels, SS and FF | met | setup -23.9 ps at 4 endpoints (`scan_in` to the upper slices); hold -12.6 ps at FF at 146 endpoints (slice outputs into the receive FIFOs); paths into the slices +22.1 ps setup, +48.3 ps hold (route 7: setup -39.0 ps, hold +4.2 ps) | `make -f scripts/measure.mk flat-timing` on route 8 |
 | Sustained throughput | at least 12 samples a cycle | 14.78 | bench `workload`, sign-off bench check |
 | Write-out of a 32-bit tile | at most 320 cycles | 303 | bench `workload` |
 | Latency, acceptance to bank write | at most 12 cycles | 12 | bench `latency` |
@@ -58,28 +60,27 @@ below). Open items are listed under "Open" and in `signoff/pending`.
 | Slice utilization | 54% at start | 54.0% at start, 58.2% routed | same and sign-off |
 | SLVT share of all cells | at most 32% | 13.19% (both levels routed) | `make -f scripts/measure.mk slvt-share` on route 7 |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check |
-| Channels | plain, at most 12 um | 11.790 to 11.826 um wide, no logic cell in them | `make -f scripts/measure.mk channels` on route 7 |
+| Channels | plain, at most 12 um | 11.826 um wide, row gap 11.880 um, no logic cell in them (route 7: 11.790 to 11.826 um) | `make -f scripts/measure.mk channels` on route 8 |
 | Idle power | under 15% of sustained | 5.42% (standard cells, 3.60 of 66.39 mW; route 6: 5.32%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 7 |
-| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on route 7 |
+| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7 and 8 |
 | No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` |
-| Core skew across both levels | at most 100 ps | 123.8 ps at SS, 100.7 ps at FF (route 6: 129.3 and 79.4 ps) | `make -f scripts/measure.mk core-skew` on route 7 |
-| Static IR drop, top | 2.0% | 1.25% VDD, 1.41% VSS (route 6: 2.56%, 2.52%); with the slice's 0.70%, 1.95% and 2.11% of the 3% per rail | sign-off of route 7 |
-| Routing, DRC and LVS, top | no violation | 0 router violations after the ECO's reroute of `net7688` (route 7 before it: 1); 0 DRC markers; LVS clean | sign-off of route 7 rerouted (`r7d`) |
+| Core skew across both levels | at most 100 ps | 101.2 ps at SS, 82.3 ps at FF (route 7: 123.8 and 100.7 ps) | `make -f scripts/measure.mk core-skew` on route 8 |
+| Static IR drop, top | 2.0% | 1.25% VDD, 1.38% VSS (route 7: 1.25%, 1.41%); with the slice's 0.70%, 1.95% and 2.08% of the 3% per rail | sign-off of route 8 |
+| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (route 7: the same after the ECO's reroute of `net7688`) | sign-off of route 8; of route 7 rerouted (`r7d`) |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (top on commit 0a79f4d) |
 
 The slice figures come from the sign-off run on the slice rebuilt at
-commit d75958f (recorded in commit 1800cbc). The top's sign-off figures
-come from route 7, made on the flow of commit acfc18a with the global
-route of fb196da and the ECO target of d13bf6b as changed in the commit
-that records route 7, and its whole sign-off run on that commit (recorded
-in it). The routing row and the SIGNOFF PASS come from the whole sign-off run
-on route 7 rerouted (variant `r7d`), made with the reroute stage of commit
-b6bf013 and recorded in the commit that adds its run record; its other
-figures equal route 7's. Flat timing, core skew, SLVT and channels are measured on route
-7's sign-off netlists and parasitics, as are the scan flush and idle
-power; the others come from the runs named in `runs/`, made on
-the commits that added their rows.
+commit d75958f (recorded in commit 1800cbc). The top's figures come from
+route 8, made on the flow of commit 81add18 with the ECO stage of commit
+5d98f55, and its whole sign-off run with `--record` (recorded in the
+commit that adds run record rop_top route 8). Flat timing, core skew,
+channels and the scan flush are measured on route 8's sign-off netlists
+and parasitics; the SLVT share and idle power are route 7's (route 7 was
+made on the flow of commit acfc18a and recorded in the commit that added
+its run record), since route 8's runs of both were cut off when the
+machine holding it was replaced. The others come from the runs named in
+`runs/`, made on the commits that added their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
@@ -179,26 +180,26 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
-- Core skew across both levels: 123.8 ps at SS on route 7 against 100 ps
-  (route 6: 129.3 ps). The top's registers are level (556.1 to 608.6 ps,
-  against 543.3 to 672.6 ps on route 6), and the slices' lie within
-  90.5 ps (589.4 to 679.9 ps), but the tree balanced the top's middle to
-  the slice view's insertion delay on placement estimates, 52 ps before
-  the routed slices' middle. The next tree aims at the slices' measured
-  middle (`CLOCK_SLICE_MIDDLE`).
-- Flat timing: setup -39.0 ps at SS at 9 endpoints on route 7, all from
-  ports (`axi_wready` into the AXI master's output gate, `scan_in` into
-  four slices' first scan registers). The flat run counts port budgets
-  from the mean clock of both levels' registers, 91 ps later than the
-  top's port registers; with the top's registers at the slices' middle
-  the two agree. Every path between the levels passes flat, and hold
-  passes (+4.2 ps at FF).
+- Core skew across both levels: 101.2 ps at SS on route 8 against 100 ps
+  (route 7: 123.8 ps), 82.3 ps at FF. The top's registers lie within
+  54.7 ps (596.0 to 650.7 ps) and the slices' within 91.6 ps (549.5 to
+  641.1 ps), but the top's mean came out 18 ps later than the slices'.
+  Route 9 is built with the top's target 18 ps earlier
+  (`CLOCK_SLICE_OFFSET` -6 ps).
+- Flat timing on route 8: setup -23.9 ps at SS at 4 endpoints
+  (`scan_in` into the first scan registers of `u_slice6` and `u_slice7`,
+  behind the port's BUFx2 input buffer), and hold -12.6 ps at FF at 146
+  receive-FIFO entry registers fed by slice outputs, where the slice's fast
+  view is about 15 ps optimistic. Route 9 sizes up the long scan inputs'
+  buffers and keeps 10 ps more hold on slice outputs into the top's
+  registers in the flow's repairs. Shift mode passes.
 - The top's ECO stage reroutes the nets that the detailed router leaves
   marked on a cropped scratch copy (`flow/common/eco_wires.tcl`), which
   mended route 7. Cells that the ECO adds (hold buffers, drivers) are routed
   the same way (`ECO_ROUTE_SCRATCH`), but that path has not run to its end:
-  its one try, with 17 hold buffers forced on route 7, was stopped by the
-  machine's memory limit beside a detailed route.
+  its first try, with 17 hold buffers forced on route 7, was stopped by the
+  machine's memory limit beside a detailed route, and its second was cut
+  off when the machine was replaced. Routes 7 and 8 needed no added cell.
 - The rebudget from the flat run on route 3 is recorded in
   `doc/budgets.rst` and not adopted. It must come from a flat run in which
   core skew holds, and adoption needs a new slice layout, its views and
