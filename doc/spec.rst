@@ -488,6 +488,18 @@ the wrong way round, so its top's mean aims about 6 ps early, inside the
 Route 7 aimed at the slices' middle 44 ps before the view's latest register
 instead, and its top came out 52 ps early (core skew 123.8 ps at SS).
 
+Route 8's flat run at SS shows the relation is less stable than that
+derivation assumed. Its tree reached its target on estimates (617.3 ps
+against 615.8 ps), but once routed the top's registers averaged 619.0 ps
+late (580.4 ps midway) and the slices' 601.1 ps (560.7 ps midway): the top
+came out 18 ps late, where route 7 predicted about 6 ps early, and core
+skew was 101.2 ps (top 596.0 to 650.7 ps, slices 549.5 to 641.1 ps). At FF
+the two means matched (346.0 and 345.6 ps) and core skew was 82.3 ps.
+Route 9 takes the correction from route 8's outcome: 12 - 18 = -6 ps, which
+would have put route 8's top at 578 to 633 ps and its core skew at about
+92 ps at SS. At FF the top then comes about 10 ps early, inside the
+tolerance.
+
 Fine-grained gates sit on register groups that share an enable. In the
 slice these are the input buffer entries, the lane data registers, the
 blend-state words, the tile contexts and the output FIFO entries. In the top
@@ -836,6 +848,15 @@ clock group or disabled arc.
        (top)
      - func, shift, flow
      - Hold between asynchronous clocks is void
+   * - ``set_min_delay`` of ``CLOCK_SLICE_HOLD_MARGIN`` (10 ps) through
+       every slice output to every top register's data pin, set by the
+       top's clock tree stage (``cts_post.tcl``), not in a constraint file
+     - flow only (clock tree and global route repairs)
+     - It tightens, never relaxes: the repairs keep 10 ps more hold on
+       those paths, since flat timing of route 8 found the slice's fast
+       view about 15 ps optimistic at its outputs (hold -12.6 ps flat
+       against +2.8 ps at the top's sign-off). Sign-off, the ECO and the
+       count below read the constraint files without it
 
 We count the endpoints that each exception covers with
 ``make -f scripts/measure.mk exceptions``. It reads the final netlists in

@@ -133,8 +133,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # port budgets from. On the flat run of route 7 at SS the slices' registers averaged 639.5 ps late
 # (596.9 midway between early and late) and the top's 577.4 (541.3): the top must come about 56 ps
 # later. The specification derives the offset (Clock balance across the levels): 17.7 ps by that
-# run, 12 ps as route 8 was built, which leaves the top's mean about 6 ps early.
-export CLOCK_SLICE_OFFSET    ?= 12
+# run, 12 ps as route 8 was built. Route 8's flat run at SS found the top's mean 18 ps later than
+# the slices' (619.0 against 601.1 ps, core skew 101.2 ps), so route 9 is built with -6 ps.
+export CLOCK_SLICE_OFFSET    ?= -6
+# Hold kept by the repairs on slice outputs into the top's registers (cts_post.tcl)
+export CLOCK_SLICE_HOLD_MARGIN ?= 10
 # Each gated group of the top within 12 ps of its latest
 export CLOCK_GROUP_TOLERANCE ?= 12
 export SETUP_SLACK_MARGIN = 10

@@ -64,6 +64,67 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# SCAN INPUTS TO THE UPPER SLICES
+# The scan inputs run along the strip and up a channel to the upper slices' first scan registers.
+# Flat timing of route 8 at SS found four of them 23.9 ps short of setup behind the port's BUFx2
+# input buffer (36.4 fF, 244 ps of slew at its load), which the top's own timing hides behind the
+# slice's input budget. Input buffers of scan inputs whose net spans over 100 um are made BUFx6f.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUFx2_* $master] && ![string match BUFx3_* $master]} continue
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach load [[$out getNet] getITerms] {
+      lassign [$load getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span > 100} {
+      replace_cell [$inst getName] BUFx6f_ASAP7_75t_R
+      utl::info FLW 9612 [format "Scan input %s: %s %s made BUFx6f, net over %.1f um" \
+        [$bterm getName] [$inst getName] $master $span]
+    }
+  }
+}
+
+# HOLD INTO THE TOP FROM THE SLICES
+# Flat timing of route 8 at FF missed hold by up to 12.6 ps at 146 top registers fed by slice
+# outputs (output FIFOs into the receive FIFOs' entry registers), where the top's own timing on
+# the slice's fast view found +2.8 ps: the view is about 15 ps optimistic there. The repairs of
+# the clock tree and global route keep CLOCK_SLICE_HOLD_MARGIN more on those paths, by a minimum
+# delay that only the flow reads; sign-off and the ECO read the project's constraints.
+set slice_outputs {}
+foreach slice {0 1 2 3 4 5 6 7} {
+  foreach pin [get_pins -of_objects [get_cells u_slice$slice]] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend slice_outputs $pin
+    }
+  }
+}
+set top_data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![regexp {^u_slice[0-7]/} [get_property $pin full_name]]} {
+    lappend top_data_pins $pin
+  }
+}
+utl::info FLW 9613 [format "Slice outputs %d, top register data pins %d: hold margin %s ps" \
+  [llength $slice_outputs] [llength $top_data_pins] $::env(CLOCK_SLICE_HOLD_MARGIN)]
+set_min_delay $::env(CLOCK_SLICE_HOLD_MARGIN) -through $slice_outputs -to $top_data_pins
+estimate_parasitics -placement
+report_worst_slack -min
 repair_timing_helper
 detailed_placement
 check_placement -verbose
