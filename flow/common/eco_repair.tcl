@@ -24,6 +24,9 @@ proc eco_has_corner {corner} {
 
 # {pin limit slew} for each pin over its slew limit at a corner, in ps
 proc eco_slew_violators {corner} {
+  if {![eco_has_corner $corner]} {
+    return {}
+  }
   set found {}
   foreach line [split [eco_capture report_check_types -max_slew -violators -corner $corner] "\n"] {
     if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
@@ -77,7 +80,11 @@ proc eco_failing_endpoints {delay corner} {
                      -group_path_count 100000 -endpoint_path_count 1]]
 }
 
-# Worst setup at SS, hold at FF, slew pins over their limit at SS and register clock pins over
+proc eco_fast_slew_count {} {
+  return [llength [eco_slew_violators fast]]
+}
+
+# Worst setup at SS, hold at FF, slew pins over their limit at SS and FF and register clock pins over
 # ECO_CLOCK_SLEW_LIMIT at TT, as sign-off counts them in its own corner sessions
 proc eco_figures {label} {
   set clock_pins 0
@@ -85,10 +92,11 @@ proc eco_figures {label} {
     set clock_pins [llength [eco_clock_pins_over typical $::env(ECO_CLOCK_SLEW_LIMIT)]]
   }
   set figures [dict create setup [eco_worst_slack max slow] hold [eco_worst_slack min fast] \
-                 slew_pins [llength [eco_slew_violators slow]] clock_pins $clock_pins]
-  utl::info FLW 9810 [format "ECO %s: setup at SS %.1f ps (%d endpoints below 0), hold at FF %.1f ps (%d endpoints below 0), %d pins over the slew limit at SS, %s clock pins over %s ps at TT" \
+                 slew_pins [llength [eco_slew_violators slow]] fast_slew_pins [eco_fast_slew_count] clock_pins $clock_pins]
+  utl::info FLW 9810 [format "ECO %s: setup at SS %.1f ps (%d endpoints below 0), hold at FF %.1f ps (%d endpoints below 0), %d pins over the slew limit at SS, %d at FF, %s clock pins over %s ps at TT" \
     $label [dict get $figures setup] [eco_failing_endpoints max slow] \
     [dict get $figures hold] [eco_failing_endpoints min fast] [dict get $figures slew_pins] \
+    [dict get $figures fast_slew_pins] \
     [expr {[eco_has_corner typical] ? $clock_pins : "untimed"}] $::env(ECO_CLOCK_SLEW_LIMIT)]
   return $figures
 }
@@ -101,7 +109,7 @@ proc eco_check_figures {before after} {
       lappend worse "$key [format %.1f [dict get $after $key]] ps"
     }
   }
-  foreach key {slew_pins clock_pins} {
+  foreach key {slew_pins fast_slew_pins clock_pins} {
     if {[dict get $after $key] > [dict get $before $key]} {
       lappend worse "$key [dict get $after $key]"
     }
@@ -266,36 +274,43 @@ proc eco_repair_clock_slew {limit target} {
 
 # SLEW AND LOAD
 
-# Drivers of pins over their slew limit at SS are upsized until those pins and the driver's own
-# output are under the limit less ECO_SLEW_MARGIN percent; nets that no size mends go to
-# repair_design. Only the pins that broke the limit are watched, since the slices' inputs have
-# none.
+# Drivers of pins over their slew limit at SS or FF are upsized until those pins and the driver's
+# own output are under the limit less ECO_SLEW_MARGIN percent at that corner; nets that no size
+# mends go to repair_design. Only the pins that broke the limit are watched, since the slices'
+# inputs have none. FF counts as well as SS: the slice rebuilt from a clean checkout at commit
+# 50e39e6 passed every pin at SS (worst 315.6 ps) but sign-off found 16 pins of one BUFx10's
+# 98-load net at up to 326.5 ps at FF against 320 ps.
 proc eco_repair_slew {margin} {
-  set by_driver {}
-  set targets {}
-  foreach entry [eco_slew_violators slow] {
-    lassign $entry pin_name limit slew
-    set pin [eco_pin $pin_name]
-    set driver [eco_driver $pin]
-    if {$driver eq "" || [get_cells -quiet -of_objects $driver] eq ""} continue
-    set driver_name [get_full_name $driver]
-    if {![dict exists $by_driver $driver_name]} {
-      dict set by_driver $driver_name [list $driver_name]
-    }
-    if {$pin_name ne $driver_name} {
-      dict lappend by_driver $driver_name $pin_name
-    }
-    set target [expr {$limit * (1.0 - $margin / 100.0)}]
-    if {![dict exists $targets $driver_name] || $target < [dict get $targets $driver_name]} {
-      dict set targets $driver_name $target
-    }
-  }
   set left 0
   set block [ord::get_db_block]
-  dict for {driver_name pin_names} $by_driver {
-    set inst [sta::sta_to_db_inst [[eco_pin $driver_name] instance]]
-    if {![eco_upsize $inst $pin_names [dict get $targets $driver_name] slow]} {
-      incr left
+  foreach corner {slow fast} {
+    if {![eco_has_corner $corner]} continue
+    set by_driver {}
+    set targets {}
+    foreach entry [eco_slew_violators $corner] {
+      lassign $entry pin_name limit slew
+      set pin [eco_pin $pin_name]
+      set driver [eco_driver $pin]
+      if {$driver eq "" || [get_cells -quiet -of_objects $driver] eq ""} continue
+      set driver_name [get_full_name $driver]
+      if {![dict exists $by_driver $driver_name]} {
+        dict set by_driver $driver_name [list $driver_name]
+      }
+      if {$pin_name ne $driver_name} {
+        dict lappend by_driver $driver_name $pin_name
+      }
+      set target [expr {$limit * (1.0 - $margin / 100.0)}]
+      if {![dict exists $targets $driver_name] || $target < [dict get $targets $driver_name]} {
+        dict set targets $driver_name $target
+      }
+      utl::info FLW 9840 [format "ECO: %s at %.1f ps at %s (limit %.1f ps)" $pin_name $slew \
+        $corner $limit]
+    }
+    dict for {driver_name pin_names} $by_driver {
+      set inst [sta::sta_to_db_inst [[eco_pin $driver_name] instance]]
+      if {![eco_upsize $inst $pin_names [dict get $targets $driver_name] $corner]} {
+        incr left
+      }
     }
   }
   if {$left > 0} {
