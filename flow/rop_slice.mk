@@ -34,8 +34,12 @@ final: place
 # the place of 6_1_fill.odb, and the final report and GDS are written again by
 # those two steps alone, since the flow's finish target follows the dates of
 # every input and can restart the slice from synthesis.
+# Cells that the ECO adds are routed alone on a cropped scratch copy (flow/common/eco_wires.tcl),
+# as at the top: the first slice ECO that added a cell (one buffer, the slice rebuilt from a clean
+# checkout of 50e39e6) ran the router over the whole routed slice, whose first pass marked 532
+# faults where only two nets had lost their wires, 504 after the second, at 15 minutes a pass
 SLICE_ECO_ENV = ECO_SDC=$(SLICE_ROOT)/constraints/rop_slice_func.sdc ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 \
-  ECO_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=60
+  ECO_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=60 ECO_ROUTE_SCRATCH=1
 SLICE_ECO_CORNERS = CORNERS='slow fast typical'
 
 eco:

@@ -308,7 +308,8 @@ proc eco_repair_slew {margin} {
     }
     dict for {driver_name pin_names} $by_driver {
       set inst [sta::sta_to_db_inst [[eco_pin $driver_name] instance]]
-      if {![eco_upsize $inst $pin_names [dict get $targets $driver_name] $corner]} {
+      if {![eco_upsize $inst $pin_names [dict get $targets $driver_name] $corner]
+          && ![eco_split_loads $driver_name [lrange $pin_names 1 end]]} {
         incr left
       }
     }
@@ -318,6 +319,41 @@ proc eco_repair_slew {margin} {
     repair_design -slew_margin $margin -cap_margin $margin -verbose
     utl::info FLW 9816 "ECO: repair_design on $left nets that upsizing left, [expr {[llength [$block getInsts]] - $before}] cells added"
   }
+}
+
+# The loads over the limit that no driver size mends are handed to a new BUFx8 at their centre,
+# the driver keeping the rest: on the slice rebuilt at commit 50e39e6 the 16 far loads of a
+# BUFx10's 98-load net stayed at 320.8 to 326.5 ps at FF with its strongest size, and the flow's
+# repair_design added a buffer elsewhere on the net that left them as they were
+proc eco_split_loads {driver_name pin_names} {
+  if {[llength $pin_names] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set net [get_nets -of_objects [eco_pin $driver_name]]
+  set x 0.0
+  set y 0.0
+  foreach pin_name $pin_names {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      set location [[$iterm getInst] getLocation]
+      lassign $location px py
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $pin_names]
+  set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+  set name [eco_unique_name eco_split]
+  insert_buffer -net [get_full_name $net] -load_pins $pin_names -buffer_cell BUFx8_ASAP7_75t_L \
+    -location $location -buffer_name $name -net_name ${name}_net
+  utl::info FLW 9841 [format "ECO: %d loads of %s over their slew limit behind %s at (%.1f %.1f)" \
+    $count [get_full_name $net] $name {*}$location]
+  return 1
 }
 
 # HOLD

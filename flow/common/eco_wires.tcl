@@ -504,18 +504,35 @@ proc eco_wires_scratch {} {
     utl::error FLW 9856 "ECO wires: $ours routing violations on the rerouted nets, see $::env(ECO_WIRES_REPORT)"
   }
 
-  # Held wires must keep their shapes; the router may still rewrite a net's rules
+  # Held wires keep their shapes; the router may still rewrite a net's rules. A held net that the
+  # router moved is taken with the rerouted ones when it is a signal net with a wire and no marker:
+  # the crop keeps every net that reaches the window whole, and the copy back checks that its new
+  # wire stays inside the window. On the slice's first ECO with an added buffer, the router moved
+  # one signal net beside it (net5755, 14 pins), which left no marker.
+  set moved {}
   foreach name [dict keys $held] {
     if {$name in $names} continue
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"
-        || [eco_wires_shapes [eco_wires_decode [$net getWire]]] ne [eco_wires_shapes [dict get $held $name]]} {
-      utl::error FLW 9857 "ECO wires: the router moved held net $name"
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 9857 "ECO wires: the router took the wire of held net $name"
     }
+    if {[eco_wires_shapes [eco_wires_decode [$net getWire]]] ne [eco_wires_shapes [dict get $held $name]]} {
+      if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+        utl::error FLW 9857 "ECO wires: the router moved held net $name"
+      }
+      lappend moved $name
+    }
+  }
+  if {[llength $moved] > 0} {
+    lassign [eco_wires_count_markers $::env(ECO_WIRES_REPORT) $window [concat $names $moved]] ours near far
+    if {$ours != 0} {
+      utl::error FLW 9856 "ECO wires: $ours routing violations on the rerouted and moved nets, see $::env(ECO_WIRES_REPORT)"
+    }
+    utl::info FLW 9873 "ECO wires: [llength $moved] held signal nets moved by the router, taken with the new wires: [join $moved {, }]"
   }
 
   set routed {}
-  foreach name $names {
+  foreach name [concat $names $moved] {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
       utl::error FLW 9858 "ECO wires: $name has no wire after routing"
@@ -610,14 +627,20 @@ proc eco_reroute_nets {names} {
     }
   }
 
-  set changed [eco_wires_changed $before $names]
+  foreach name $names {
+    if {![dict exists $routed $name]} {
+      utl::error FLW 9874 "ECO wires: $name came back without a wire"
+    }
+  }
+  set all [dict keys $routed]
+  set changed [eco_wires_changed $before $all]
   if {$changed ne ""} {
     utl::error FLW 9867 "ECO wires: [llength $changed] other nets changed, such as [lindex $changed 0]"
   }
-  foreach name $names {
+  foreach name $all {
     if {[check_antennas -net $name] > 0} {
       utl::error FLW 9868 "ECO wires: $name breaks an antenna rule"
     }
   }
-  utl::info FLW 9869 "ECO wires: [llength $names] nets rerouted with no routing violation, no other wire changed"
+  utl::info FLW 9869 "ECO wires: [llength $names] nets rerouted and [expr {[llength $all] - [llength $names]}] moved with no routing violation, no other wire changed"
 }

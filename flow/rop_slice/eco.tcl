@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_FLOW)/eco_repair.tcl
+source $::env(COMMON_FLOW)/eco_wires.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
