@@ -535,16 +535,20 @@ proc eco_detailed_route {} {
   utl::error FLW 9828 "ECO: detailed routing did not finish in three attempts"
 }
 
-proc eco_unrouted_nets {} {
-  set count 0
+proc eco_wireless_nets {} {
+  set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} {
-      incr count
+      lappend found $net
     }
   }
-  return $count
+  return $found
+}
+
+proc eco_unrouted_nets {} {
+  return [llength [eco_wireless_nets]]
 }
 
 # Fillers out, changed cells legalized, their nets global and detail routed, antennas repaired,
@@ -562,8 +566,22 @@ proc eco_place_and_route {changed} {
 
   # A routed top is rerouted on a cropped scratch copy (eco_wires.tcl): a new router session over
   # the whole top flags the tapered pin pieces of its CTS rule nets and rewrites them
+  # Every net left without a wire is routed too: on the slice rebuilt at commit 50e39e6 the input
+  # net of a driver that eco_upsize had tried in other sizes and restored (net5796) came out of
+  # the incremental global route without its wire, and sign-off found it open
   if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_SCRATCH) == 1} {
-    eco_reroute_nets [lmap net $nets {$net getName}]
+    set names [lmap net $nets {$net getName}]
+    foreach net [eco_wireless_nets] {
+      if {[$net getName] ni $names} {
+        lappend names [$net getName]
+        utl::info FLW 9842 "ECO: [$net getName] has lost its wire and is routed again"
+      }
+    }
+    eco_reroute_nets $names
+    set unrouted [eco_unrouted_nets]
+    if {$unrouted != 0} {
+      utl::error FLW 9833 "ECO: $unrouted nets without wires"
+    }
     utl::info FLW 9834 "ECO: routed with no violation"
     return
   }
