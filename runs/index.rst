@@ -316,6 +316,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0
      - 0 router violations, 0 DRC markers, 0 shorts
      - 76%
+   * - rop_slice route 3 (rebuilt from a clean checkout; ECO mends slews at FF and routes added cells on a scratch copy)
+     - routed, ECO (24 swaps, one split net), GDS; whole sign-off with ``--record``: SIGNOFF PASS, 28 passed (first sign-off: electrical failed, 16 pins over the slew limit at FF)
+     - +11.6 ps after the ECO
+     - 0
+     - +12.1 ps
+     - 0
+     - 0 router violations, 0 DRC markers, 0 shorts
+     - 58.2% (cell area 4,663.0 um2, route 2: 4,662.8)
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -19,9 +19,11 @@ no cell in them.
 ## Status
 
 `rop_slice` is **signed off**: `signoff run signoff/rop_slice.toml` ends in
-SIGNOFF PASS on the routed slice after its ECO (27 checks passed, the rest
-not applicable), and its figures stand in `runs/signoff.csv` (run record
-rop_slice route 2).
+SIGNOFF PASS on the routed slice after its ECO (28 checks passed, the lock
+among them, the rest not applicable), and its figures stand in
+`runs/signoff.csv` (run record rop_slice route 3, the slice rebuilt from a
+clean checkout, whose first sign-off failed on 16 pins over the slew limit
+at FF until the ECO stage mended them).
 
 `rop_top` is **signed off by sign-off, with two of the project's own
 checks open**. Route 8 (run record rop_top route 8, variant `r8`) ends its
@@ -44,9 +46,9 @@ are listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +12.7 ps after the ECO's 25 swaps (sign-off passes) | sign-off of the slice of commit 1800cbc |
-| Hold at FF, slice | 0 | +9.0 ps | same |
-| Slice output slew, 20 fF | 120 ps at the pin | 80.4 ps (r_valid) | same |
+| Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +11.6 ps after the ECO's 24 swaps and one split net (route 2: +12.7 ps) | sign-off of rop_slice route 3 |
+| Hold at FF, slice | 0 | +12.1 ps (route 2: +9.0 ps) | same |
+| Slice output slew, 20 fF | 120 ps at the pin | 80.4 ps (r_valid) | sign-off of rop_slice route 2 |
 | Core clock, top, setup at SS, extracted | 0.943 ns | WNS +11.1 ps after the ECO (route 7: +16.0 ps) | sign-off of rop_top route 8 |
 | Hold at FF, top | 0 | +2.8 ps (route 7: +7.3 ps) | sign-off of route 8 |
 | Slew, top | 320 ps at SS | none over (route 7: worst 278 ps; route 6: 17 over, worst 406 ps) | sign-off of route 8 (electrical check) |
@@ -59,7 +61,7 @@ are listed under "Open" and in `signoff/pending`.
 | Slice outline | near 3:2 | 129.006 x 85.320 um, 1.512 | `make -f scripts/measure.mk slice-utilization` |
 | Slice utilization | 54% at start | 54.0% at start, 58.2% routed | same and sign-off |
 | SLVT share of all cells | at most 32% | 13.19% (both levels routed) | `make -f scripts/measure.mk slvt-share` on route 7 |
-| Static IR drop, slice | 1.0% | 0.70% | sign-off ir check |
+| Static IR drop, slice | 1.0% | 0.70% | sign-off ir check, routes 2 and 3 |
 | Channels | plain, at most 12 um | 11.826 um wide, row gap 11.880 um, no logic cell in them (route 7: 11.790 to 11.826 um) | `make -f scripts/measure.mk channels` on route 8 |
 | Idle power | under 15% of sustained | 5.42% (standard cells, 3.60 of 66.39 mW; route 6: 5.32%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 7 |
 | Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7 and 8 |
@@ -70,8 +72,11 @@ are listed under "Open" and in `signoff/pending`.
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (top on commit 0a79f4d) |
 
-The slice figures come from the sign-off run on the slice rebuilt at
-commit d75958f (recorded in commit 1800cbc). The top's figures come from
+The slice figures come from the sign-off run on rop_slice route 3, the
+slice rebuilt from a clean checkout with the flow and ECO of commit
+f0c93c6 (recorded in the commit that adds its run record); the output
+slew is route 2's (commit d75958f, recorded in commit 1800cbc). The top's
+routes 7 and 8 were made on route 2's slice. The top's figures come from
 route 8, made on the flow of commit 81add18 with the ECO stage of commit
 5d98f55, and its whole sign-off run with `--record` (recorded in the
 commit that adds run record rop_top route 8). Flat timing, core skew,
