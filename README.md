@@ -40,8 +40,9 @@ routed top came out 18 ps later than the slices. Flat timing misses setup
 by 23.9 ps at four scan inputs to the upper slices and hold by 12.6 ps at
 FF at 146 receive-FIFO entries fed by slice outputs, where the top's
 sign-off on the slice's fast view finds +2.8 ps. Route 9, built by `make
-signoff` from a clean checkout, carries the fix of each cause (run record
-rop_top route 8, Diagnosis). The RTL is frozen (see below). Open items
+signoff`'s chain from a clean checkout, carries the fix of each cause (run
+record rop_top route 8, Diagnosis); it reached detailed routing and has no
+sign-off figure yet (run record rop_top route 9). The RTL is frozen (see below). Open items
 are listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
