@@ -199,13 +199,16 @@ scan-flush reset-four-state idle-power`; `self-test` and
   view is about 15 ps optimistic. Route 9 sizes up the long scan inputs'
   buffers and keeps 10 ps more hold on slice outputs into the top's
   registers in the flow's repairs. Shift mode passes.
-- The top's ECO stage reroutes the nets that the detailed router leaves
-  marked on a cropped scratch copy (`flow/common/eco_wires.tcl`), which
-  mended route 7. Cells that the ECO adds (hold buffers, drivers) are routed
-  the same way (`ECO_ROUTE_SCRATCH`), but that path has not run to its end:
-  its first try, with 17 hold buffers forced on route 7, was stopped by the
-  machine's memory limit beside a detailed route, and its second was cut
-  off when the machine was replaced. Routes 7 and 8 needed no added cell.
+- The ECO stages of both levels route the cells they add, and every net
+  left without a wire, on a cropped scratch copy
+  (`flow/common/eco_wires.tcl`). That path ran to its end on rop_slice
+  route 3 (one split net, its neighbour rerouted, sign-off passed), and on
+  the top only for route 7's one marked net; no top ECO has added a cell
+  yet.
+- Route 9 of the top, with the tree 18 ps earlier and the hold margin on
+  slice outputs, did not finish its detailed route within the session
+  that ran it (run record rop_top route 9): core skew and flat timing with
+  the new tree are not yet measured.
 - The rebudget from the flat run on route 3 is recorded in
   `doc/budgets.rst` and not adopted. It must come from a flat run in which
   core skew holds, and adoption needs a new slice layout, its views and
