@@ -325,7 +325,7 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers, 0 shorts
      - 58.2% (cell area 4,663.0 um2, route 2: 4,662.8)
    * - rop_top route 9 (``make signoff``'s chain from a clean checkout; tree 18 ps earlier, hold margin on slice outputs)
-     - detailed route not finished when the session that ran it ended (94 violations after its eighth pass, the ninth at 20% after 32 minutes); no ECO, GDS or sign-off
+     - detailed route not finished when the session that ran it ended (38 violations after its ninth pass, which took about 50 minutes); no ECO, GDS or sign-off
      - -3.4 ps at global route
      -
      - +9.6 ps at global route

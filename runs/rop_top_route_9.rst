@@ -49,14 +49,16 @@ Detailed route
 --------------
 
 14 threads, beside the slice's ECO tries and sign-off. Violations by
-pass: 11,235, 2,343, 2,026, 338, 247, 174, 103, 94 (route 8: 11,338, 2,379,
+pass: 11,235, 2,343, 2,026, 338, 247, 174, 103, 94, 38 (route 8: 11,338, 2,379,
 1,814, 267, 138, 110, 40, 36, 36, 0). The first two passes took about an
 hour each, with up to 20 threads on the machine's 15 cores while the
 slice's ECO ran beside it; route 8's ten passes took 1 hour 58 minutes on
 11 threads. The router's ninth pass is of its guide-tiles kind
 (``Start 8th guides tiles iteration``); it had worked through 20% of the
-top in 32 minutes, with the machine's load near 4 of its 15 cores, so that it could
-not end, nor the ECO and sign-off after it, within the session.
+top in 32 minutes, with the machine's load near 4 of its 15 cores, and
+took about 50 minutes to bring the count from 94 to 38. The tenth, of the
+same kind, began at 17:14 by the machine's clock, too late for it, the
+ECO and the top's sign-off to end within the session.
 
 Status
 ------

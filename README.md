@@ -41,8 +41,9 @@ by 23.9 ps at four scan inputs to the upper slices and hold by 12.6 ps at
 FF at 146 receive-FIFO entries fed by slice outputs, where the top's
 sign-off on the slice's fast view finds +2.8 ps. Route 9, built by `make
 signoff`'s chain from a clean checkout, carries the fix of each cause (run
-record rop_top route 8, Diagnosis); it reached detailed routing and has no
-sign-off figure yet (run record rop_top route 9). The RTL is frozen (see below). Open items
+record rop_top route 8, Diagnosis); its detailed route was at 38
+violations after nine passes when the session that ran it ended, and it
+has no sign-off figure (run record rop_top route 9). The RTL is frozen (see below). Open items
 are listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -152,7 +153,11 @@ clean checkout of eae1115 (route 6's records) on 8 cores, 24 minutes, exit
 status 0; on a clean checkout of f729d82 (the two-unit ring bench and the
 new bench checks) on 4 cores beside a detailed route of 11 threads, 29
 minutes, exit status 0; on a clean checkout of 45e9bc9 (route 7's flow and
-records) on 6 cores, 25 minutes, exit status 0.
+records) on 6 cores, 25 minutes, exit status 0; on a clean checkout of
+5d98f55 on 4 cores beside the slice's flow, 55 minutes, exit status 0;
+on a clean checkout of f0c93c6 (the ECO changes of rop_slice route 3) on
+3 cores at low priority beside a detailed route of 14 threads, 58
+minutes, exit status 0 (with the locked limits compared).
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
