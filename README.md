@@ -201,8 +201,9 @@ scan-flush reset-four-state idle-power`; `self-test` and
   (`scan_in` into the first scan registers of `u_slice6` and `u_slice7`,
   behind the port's BUFx2 input buffer), and hold -12.6 ps at FF at 146
   receive-FIFO entry registers fed by slice outputs, where the slice's fast
-  view is about 15 ps optimistic. Route 9 sizes up the long scan inputs'
-  buffers and keeps 10 ps more hold on slice outputs into the top's
+  view is about 15 ps optimistic. Route 9's flow sizes up the long scan inputs'
+  buffers where placement leaves a small one (route 9's placement had
+  already split those nets behind BUFx6f) and keeps 10 ps more hold on slice outputs into the top's
   registers in the flow's repairs. Shift mode passes.
 - The ECO stages of both levels route the cells they add, and every net
   left without a wire, on a cropped scratch copy
