@@ -325,13 +325,13 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers, 0 shorts
      - 58.2% (cell area 4,663.0 um2, route 2: 4,662.8)
    * - rop_top route 9 (``make signoff``'s chain from a clean checkout; tree 18 ps earlier, hold margin on slice outputs)
-     - detailed route not finished when the session that ran it ended (38 violations after its ninth pass, which took about 50 minutes); no ECO, GDS or sign-off
-     - -3.4 ps at global route
-     -
+     - routed (0 violations after 14 passes, 4 h 49 min), GDS before the ECO; the ECO and sign-off could not end within the session
+     - +11.7 ps in the flow's final report before the ECO (-3.4 ps at global route)
+     - 0
      - +9.6 ps at global route
      - 0
-     -
-     -
+     - 0 router violations; no DRC run
+     - 76%
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -49,22 +49,29 @@ Detailed route
 --------------
 
 14 threads, beside the slice's ECO tries and sign-off. Violations by
-pass: 11,235, 2,343, 2,026, 338, 247, 174, 103, 94, 38 (route 8: 11,338, 2,379,
-1,814, 267, 138, 110, 40, 36, 36, 0). The first two passes took about an
-hour each, with up to 20 threads on the machine's 15 cores while the
-slice's ECO ran beside it; route 8's ten passes took 1 hour 58 minutes on
-11 threads. The router's ninth pass is of its guide-tiles kind
-(``Start 8th guides tiles iteration``); it had worked through 20% of the
-top in 32 minutes, with the machine's load near 4 of its 15 cores, and
-took about 50 minutes to bring the count from 94 to 38. The tenth, of the
-same kind, began at 17:14 by the machine's clock, too late for it, the
-ECO and the top's sign-off to end within the session.
+pass: 11,235, 2,343, 2,026, 338, 247, 174, 103, 94, 38, 31, 30, 27, 27,
+0: none left after the fourteenth pass, in 4 hours 49 minutes (route 8:
+11,338, 2,379, 1,814, 267, 138, 110, 40, 36, 36, 0 in 1 hour 58 minutes
+on 11 threads). The first two passes took about an hour each, with up to
+20 threads on the machine's 15 cores while the slice's ECO ran beside it;
+from the ninth on the router's passes were of its guide-tiles kind
+(``Start 8th guides tiles iteration``), the ninth taking about 50 minutes
+with the machine's load near 4 of its 15 cores.
+
+The flow's final report before the ECO (fill, ``6_finish.rpt``)::
+
+    worst slack max 11.65
+    tns max 0.00
 
 Status
 ------
 
-When this record was written the detailed route was still running, and
-the stages after it (ECO, GDS, the top's sign-off, flat timing, core skew
-and the simulations) had not run. The session that ran it ended before
-them; none of its databases is kept. Route 9 therefore has no sign-off
-figure, and the top's figures in the README stay route 8's.
+The ECO stage began on the routed database at 17:50 by the machine's
+clock, 45 minutes before the session that ran it ended; the ECO, the
+top's sign-off, flat timing, core skew and the simulations could not end
+within it, and none of its databases is kept. Route 9 therefore has no
+sign-off figure, and the top's figures in the README stay route 8's. The
+picture is route 9's final layout before the ECO.
+
+.. image:: rop_top_route_9.png
+   :width: 100%

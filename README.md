@@ -41,9 +41,10 @@ by 23.9 ps at four scan inputs to the upper slices and hold by 12.6 ps at
 FF at 146 receive-FIFO entries fed by slice outputs, where the top's
 sign-off on the slice's fast view finds +2.8 ps. Route 9, built by `make
 signoff`'s chain from a clean checkout, carries the fix of each cause (run
-record rop_top route 8, Diagnosis); its detailed route was at 38
-violations after nine passes when the session that ran it ended, and it
-has no sign-off figure (run record rop_top route 9). The RTL is frozen (see below). Open items
+record rop_top route 8, Diagnosis); it was routed with no router
+violation (setup +11.7 ps in the flow's report before the ECO), but its
+ECO and sign-off could not end within the session that ran it, so it has
+no sign-off figure (run record rop_top route 9). The RTL is frozen (see below). Open items
 are listed under "Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -212,9 +213,9 @@ scan-flush reset-four-state idle-power`; `self-test` and
   the top only for route 7's one marked net; no top ECO has added a cell
   yet.
 - Route 9 of the top, with the tree 18 ps earlier and the hold margin on
-  slice outputs, did not finish its detailed route within the session
-  that ran it (run record rop_top route 9): core skew and flat timing with
-  the new tree are not yet measured.
+  slice outputs, was routed, but its ECO and sign-off could not end
+  within the session that ran it (run record rop_top route 9): core skew
+  and flat timing with the new tree are not yet measured.
 - The rebudget from the flat run on route 3 is recorded in
   `doc/budgets.rst` and not adopted. It must come from a flat run in which
   core skew holds, and adoption needs a new slice layout, its views and
