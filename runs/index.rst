@@ -331,7 +331,7 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - +9.6 ps at global route
      - 0
      - 0 router violations; no DRC run
-     - 76%
+     - as route 8 (same floorplan), not measured
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top
