@@ -562,6 +562,10 @@ proc eco_place_and_route {changed} {
   set nets [eco_touched_nets $changed]
   set added [llength [lsearch -all [dict values $changed] added]]
   utl::info FLW 9830 "ECO: $added cells added and [expr {[dict size $changed] - $added}] resized, wires of [eco_destroy_wires $nets] of their [llength $nets] nets destroyed"
+  set scratch [expr {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_SCRATCH) == 1}]
+  if {$scratch} {
+    set wires_before [eco_wires_snapshot]
+  }
   global_route -end_incremental
 
   # A routed top is rerouted on a cropped scratch copy (eco_wires.tcl): a new router session over
@@ -569,14 +573,30 @@ proc eco_place_and_route {changed} {
   # Every net left without a wire is routed too: on the slice rebuilt at commit 50e39e6 the input
   # net of a driver that eco_upsize had tried in other sizes and restored (net5796) came out of
   # the incremental global route without its wire, and sign-off found it open
-  if {[info exists ::env(ECO_ROUTE_SCRATCH)] && $::env(ECO_ROUTE_SCRATCH) == 1} {
+  # The incremental global route also strips the wires of untouched nets that it reroutes around
+  # the new cells: on route 9 of the top one split buffer beside channel 12 took the wires of 242
+  # nets, and the scratch router could not route them all again without violations. Such a net's
+  # pins have not changed, so its wire as the detailed router left it goes back unchanged; only a
+  # net that had no wire before is routed again.
+  if {$scratch} {
     set names [lmap net $nets {$net getName}]
+    set restored 0
     foreach net [eco_wireless_nets] {
-      if {[$net getName] ni $names} {
-        lappend names [$net getName]
-        utl::info FLW 9842 "ECO: [$net getName] has lost its wire and is routed again"
+      set name [$net getName]
+      if {$name in $names} continue
+      if {[dict exists $wires_before $name]} {
+        set steps [dict get $wires_before $name]
+        eco_wires_encode $net $steps
+        if {[eco_wires_shapes [eco_wires_decode [$net getWire]]] ne [eco_wires_shapes $steps]} {
+          utl::error FLW 9844 "ECO: the wire of $name was not restored exactly"
+        }
+        incr restored
+      } else {
+        lappend names $name
+        utl::info FLW 9842 "ECO: $name has no wire and is routed again"
       }
     }
+    utl::info FLW 9843 "ECO: $restored untouched nets that the incremental global route stripped take back their routed wires"
     eco_reroute_nets $names
     set unrouted [eco_unrouted_nets]
     if {$unrouted != 0} {
