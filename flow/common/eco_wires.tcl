@@ -445,6 +445,10 @@ proc eco_wires_count_markers {report window names} {
   set channel [open $report]
   set text [read $channel]
   close $channel
+  # The database and the report both escape a bus bit's brackets (r_data\[383\]): compare the
+  # names without the escapes. Route 9's ECO counted a spacing fault of r_data\[383\] against a
+  # slice as held wiring, and sign-off found it.
+  set plain [lmap name $names {string map {\\ {}} $name}]
   set ours 0
   set near 0
   set far 0
@@ -452,7 +456,7 @@ proc eco_wires_count_markers {report window names} {
       {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
     set named 0
     foreach source [split [string trim $sources]] {
-      if {[string match net:* $source] && [string map {\\ {}} [string range $source 4 end]] in $names} {
+      if {[string match net:* $source] && [string map {\\ {}} [string range $source 4 end]] in $plain} {
         set named 1
       }
     }
