@@ -83,8 +83,10 @@ final: place
 # Hold buffers need the detailed router again, whose first pass alone took 31 minutes on the
 # routed top of route 6 with 4 threads, so they mend only hold below ECO_BUFFER_HOLD_MARGIN; the
 # flavour swaps keep the full margin.
+# The scratch router runs six passes at the top: with two, the split net of r_data[383] on route 9
+# kept an M4 spacing fault against u_slice1 at the foot of channel 12; with six it left none there.
 TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=12 \
-  ECO_BUFFER_HOLD_MARGIN=0 ECO_ROUTE_SCRATCH=1 \
+  ECO_BUFFER_HOLD_MARGIN=0 ECO_ROUTE_SCRATCH=1 ECO_WIRES_END_ITERATION=6 \
   ECO_CLOCK_TRIM=$(PROJECT_DIR)/flow/rop_top/clock_trim.tcl ECO_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=60
 # The typical corner times the clock slew; the platform's typical Liberty is named in the flow's
 # own make, hence the doubled dollar
