@@ -182,6 +182,19 @@ The new budget replaces the group's delays in the slice constraint set and
 the port entries of the slice's sign-off setup. Both levels and the flat run
 are then timed again.
 
+Earlier working figure
+----------------------
+
+The first rebudget came from the flat run on the first routed top (run
+record rop_top route 3, sessions of 2026-12-24), whose 502 router
+violations and setup, hold and slew misses were still open. It is kept
+here as an earlier working figure and was never adopted. Its new budgets,
+min / max in ps, were: quad link -20 / 460 (top's latest +424 at
+``u_slice6``), credit -70 / 250, resolve link -110 / 420, resolve ready
+20 / 360, reset 30 / 470, busy -50 / 680 (+649 at ``u_slice6``, before the
+link stage took ``busy`` one cycle late) and scan in ``func`` -20 / 710.
+The record below replaces it.
+
 Record
 ------
 
@@ -190,7 +203,7 @@ Record
 Run
 ~~~
 
-Flat sessions func_FF, func_SS of 2026-12-24 23:14 UTC, with extracted parasitics, on build/signoff/rop_top/layout/final.v, build/signoff/rop_slice/layout/final.v, build/signoff/rop_top/parasitics/SS.spef, build/signoff/rop_slice/parasitics/SS.spef.
+Flat sessions func_FF, func_SS of 2026-12-26 21:08 UTC, with extracted parasitics, on build/signoff_r9e/layout/final.v, build/signoff/rop_slice/layout/final.v, build/signoff_r9e/parasitics/SS.spef, build/signoff/rop_slice/parasitics/SS.spef.
 The margin is 30 ps.
 
 Budgets by group
@@ -208,53 +221,53 @@ Budgets by group
      - New budget, min / max
    * - Quad link
      - 0 / 400
-     - +424
-     - u_slice6, SS, q_data[154]
-     - +13
-     - u_slice7, FF, q_data[0]
-     - -20 / 460
+     - +448
+     - u_slice6, SS
+     - +4
+     - u_slice3, FF, q_data[113]
+     - -30 / 480
    * - Credit
      - 0 / 400
-     - +214
-     - u_slice6, SS
-     - -37
-     - u_slice0, SS
-     - -70 / 250
+     - +302
+     - u_slice5, SS
+     - -21
+     - u_slice1, FF
+     - -60 / 340
    * - Resolve link
      - 0 / 400
-     - +385
+     - +469
      - u_slice5, SS
-     - -73
-     - u_slice0, SS, r_data[62]
-     - -110 / 420
+     - -30
+     - u_slice3, SS, r_data[8]
+     - -70 / 500
    * - Resolve ready
      - 0 / 400
-     - +325
-     - u_slice5, SS
-     - +50
+     - +373
+     - u_slice6, SS
+     - +25
      - u_slice3, FF
-     - 20 / 360
+     - -10 / 410
    * - Reset
      - 0 / 400
-     - +439
-     - u_slice4, SS
-     - +62
-     - u_slice1, FF
-     - 30 / 470
+     - +386
+     - u_slice6, SS
+     - +27
+     - u_slice3, FF
+     - -10 / 420
    * - Busy
      - 0 / 600
-     - +649
-     - u_slice6, SS
-     - -18
+     - +424
+     - u_slice7, SS
+     - -17
      - u_slice1, FF
-     - -50 / 680
+     - -50 / 460
    * - Scan, func mode
      - 0 / 400
-     - +676
-     - u_slice6, SS, scan_in[3]
-     - +18
-     - u_slice0, FF, scan_in[0]
-     - -20 / 710
+     - +689
+     - u_slice7, SS, scan_in[3]
+     - +11
+     - u_slice3, FF, scan_in[3]
+     - -20 / 720
    * - Scan, shift mode
      - 0 / 2500
      - not timed
@@ -276,88 +289,88 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - Slice, hold
    * - Quad link
      - First
-     - -24
-     - +13
-     - +101
-     - +14
+     - -48
+     - +4
+     - +107
+     - +18
    * - Quad link
      - New
-     - +36
-     - +33
-     - +41
-     - -6
+     - +32
+     - +34
+     - +27
+     - -12
    * - Credit
      - First
-     - +186
-     - -37
-     - +252
-     - +56
+     - +98
+     - -21
+     - +283
+     - +51
    * - Credit
      - New
-     - +36
-     - +33
-     - +402
-     - -14
+     - +38
+     - +39
+     - +343
+     - -9
    * - Resolve link
      - First
-     - +15
-     - -73
-     - +261
-     - +22
-   * - Resolve link
-     - New
-     - +35
-     - +37
-     - +241
-     - -88
-   * - Resolve ready
-     - First
-     - +75
-     - +50
+     - -69
+     - -30
+     - +293
      - +19
-     - +63
+   * - Resolve link
+     - New
+     - +31
+     - +40
+     - +193
+     - -51
+   * - Resolve ready
+     - First
+     - +27
+     - +25
+     - -3
+     - +24
    * - Resolve ready
      - New
+     - +37
      - +35
-     - +30
-     - +59
-     - +83
+     - -13
+     - +14
    * - Reset
      - First
-     - -39
-     - +62
-     - -8
-     - +30
+     - +14
+     - +27
+     - +16
+     - +22
    * - Reset
-     - New
-     - +31
-     - +32
-     - -78
-     - +60
-   * - Busy
-     - First
-     - -49
-     - -18
-     - 0
-     - +54
-   * - Busy
-     - New
-     - +31
-     - +32
-     - -80
-     - +4
-   * - Scan, func mode
-     - First
-     - -276
-     - +18
-     - +202
-     - +15
-   * - Scan, func mode
      - New
      - +34
-     - +38
-     - -108
-     - -5
+     - +37
+     - -4
+     - +12
+   * - Busy
+     - First
+     - +176
+     - -17
+     - -6
+     - +48
+   * - Busy
+     - New
+     - +36
+     - +33
+     - +134
+     - -2
+   * - Scan, func mode
+     - First
+     - -289
+     - +11
+     - +248
+     - +14
+   * - Scan, func mode
+     - New
+     - +31
+     - +31
+     - -72
+     - -6
 
 The slice's own side of the window, the budget at which the slice's worst path through the group has zero slack:
 
@@ -371,73 +384,73 @@ The slice's own side of the window, the budget at which the slice's worst path t
      - Port
    * - Quad link
      - setup
-     - +501
-     - u_slice7, SS
+     - +507
+     - u_slice6, SS
      - q_valid
    * - Quad link
      - hold
-     - -14
-     - u_slice3, FF
-     - q_valid
+     - -18
+     - u_slice1, FF, q_data[118]
+     - q_data
    * - Credit
      - setup
-     - +652
-     - u_slice6, SS
+     - +683
+     - u_slice7, SS
      - q_credit
    * - Credit
      - hold
-     - -56
-     - u_slice0, FF
+     - -51
+     - u_slice1, FF
      - q_credit
    * - Resolve link
      - setup
-     - +661
-     - u_slice5, SS
+     - +693
+     - u_slice4, SS
      - r_valid
    * - Resolve link
      - hold
-     - -22
-     - u_slice2, FF, r_data[7]
+     - -19
+     - u_slice1, FF, r_data[15]
      - r_data
    * - Resolve ready
      - setup
-     - +419
-     - u_slice5, SS
+     - +397
+     - u_slice4, SS
      - r_ready
    * - Resolve ready
      - hold
-     - -63
-     - u_slice0, FF
+     - -24
+     - u_slice3, FF
      - r_ready
    * - Reset
      - setup
-     - +392
-     - u_slice4, SS
+     - +416
+     - u_slice6, SS
      - rst_n
    * - Reset
      - hold
-     - -30
+     - -22
      - u_slice3, FF
      - rst_n
    * - Busy
      - setup
-     - +600
+     - +594
      - u_slice2, SS
      - busy
    * - Busy
      - hold
-     - -54
+     - -48
      - u_slice0, FF
      - busy
    * - Scan, func mode
      - setup
-     - +602
-     - u_slice6, SS, scan_out[0]
-     - scan_out
+     - +648
+     - u_slice5, SS, scan_in[2]
+     - scan_in
    * - Scan, func mode
      - hold
-     - -15
-     - u_slice0, FF, scan_in[0]
+     - -14
+     - u_slice2, FF, scan_in[0]
      - scan_in
 
 Figures by port
@@ -456,34 +469,34 @@ Inputs, arrival at the slice pin:
      - Set by
    * - ``q_valid``
      - func
-     - +319
+     - +448
      - u_slice6, SS
-     - +53
-     - u_slice3, FF
+     - +55
+     - u_slice1, FF
    * - ``q_data``
      - func
-     - +424
-     - u_slice6, SS, q_data[154]
-     - +13
-     - u_slice7, FF, q_data[0]
+     - +445
+     - u_slice6, SS, q_data[2]
+     - +4
+     - u_slice3, FF, q_data[113]
    * - ``r_ready``
      - func
-     - +325
-     - u_slice5, SS
-     - +50
+     - +373
+     - u_slice6, SS
+     - +25
      - u_slice3, FF
    * - ``rst_n``
      - func
-     - +439
-     - u_slice4, SS
-     - +62
-     - u_slice1, FF
+     - +386
+     - u_slice6, SS
+     - +27
+     - u_slice3, FF
    * - ``scan_in``
      - func
-     - +676
-     - u_slice6, SS, scan_in[3]
-     - +18
-     - u_slice0, FF, scan_in[0]
+     - +689
+     - u_slice7, SS, scan_in[3]
+     - +11
+     - u_slice3, FF, scan_in[3]
 
 Outputs, required time at the slice pin:
 
@@ -498,34 +511,34 @@ Outputs, required time at the slice pin:
      - Set by
    * - ``q_credit``
      - func
-     - +701
-     - u_slice6, SS
-     - +45
-     - u_slice0, SS
+     - +613
+     - u_slice5, SS
+     - +29
+     - u_slice1, FF
    * - ``r_valid``
      - func
-     - +530
+     - +446
      - u_slice5, SS
-     - +39
-     - u_slice0, SS
+     - +15
+     - u_slice1, FF
    * - ``r_data``
      - func
-     - +670
-     - u_slice7, SS, r_data[17]
-     - +81
-     - u_slice0, SS, r_data[62]
+     - +588
+     - u_slice5, SS, r_data[34]
+     - +38
+     - u_slice3, SS, r_data[8]
    * - ``busy``
      - func
-     - +266
-     - u_slice6, SS
-     - +26
+     - +491
+     - u_slice7, SS
+     - +25
      - u_slice1, FF
    * - ``scan_out``
      - func
-     - +327
-     - u_slice7, SS, scan_out[0]
-     - -26
-     - u_slice3, FF, scan_out[2]
+     - +328
+     - u_slice5, SS, scan_out[2]
+     - -28
+     - u_slice2, FF, scan_out[3]
 
 Slew at the slice's cells on the port nets and total load on its output drivers, worst in each group:
 
@@ -538,40 +551,40 @@ Slew at the slice's cells on the port nets and total load on its output drivers,
      - Load, fF
      - Set by
    * - Quad link
-     - 581
-     - u_slice6, SS, q_data[129]
+     - 407
+     - u_slice5, SS, q_data[32]
      -
      -
    * - Credit
-     - 227
-     - u_slice6, SS
-     - 33.8
-     - u_slice6, FF
+     - 127
+     - u_slice4, SS
+     - 36.9
+     - u_slice4, FF
    * - Resolve link
-     - 299
-     - u_slice5, SS, r_data[62]
-     - 44.7
-     - u_slice5, FF, r_data[62]
+     - 144
+     - u_slice5, SS, r_data[23]
+     - 42.2
+     - u_slice5, FF, r_data[23]
    * - Resolve ready
-     - 321
-     - u_slice5, SS
+     - 282
+     - u_slice4, SS
      -
      -
    * - Reset
-     - 511
+     - 266
      - u_slice4, SS
      -
      -
    * - Busy
-     - 216
+     - 29
      - u_slice4, SS
-     - 37.7
+     - 29.3
      - u_slice4, FF
    * - Scan, func mode
-     - 360
+     - 315
      - u_slice7, SS, scan_in[3]
-     - 34.0
-     - u_slice5, FF, scan_out[3]
+     - 34.6
+     - u_slice7, FF, scan_out[2]
 
 Ports with no timed path in their mode:
 
