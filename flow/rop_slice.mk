@@ -7,6 +7,7 @@ SLICE_RESULTS  = $(SLICE_BUILD)/results/asap7/rop_slice/$(SLICE_VARIANT)
 SLICE_LOGS     = $(SLICE_BUILD)/logs/asap7/rop_slice/$(SLICE_VARIANT)
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 SLICE_CORES   ?= 6
+FLOW_HOME     ?= /opt/orfs/flow
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
