@@ -597,13 +597,24 @@ No shift session was usable, so the scan chains in shift mode are not measured.
 Status
 ------
 
-The record above comes from the flat run on the first routed top (run
-record rop_top route 3): its 502 router violations and the setup, hold and
-slew misses that sign-off lists for it stand, so the figures show what the
-top takes at the mouths of that layout, and they will move with the repair
-that the top still needs. The new budget is not adopted: adopting it means
-new port delays in the slice constraint set and its sign-off setup, and a
-new slice layout and views, which wait until the top's own misses are closed.
-The shift-mode sessions are left out of the record, since OpenSTA passes no
-clock through a clock gate whose test enable is held at 1, so in shift mode
-no clock reaches the slices' registers in the flat run.
+The record above comes from the flat run on route 9 of the top (run
+record rop_top route 9), signed off by sign-off at both levels, in which
+core skew holds (91.2 ps at SS, 80.0 ps at FF) and flat hold passes
+(+5.6 ps at FF). Flat setup still misses by 26.2 ps at the scan inputs of
+the upper slices, which is why the top's latest figure of the scan group
+(+689 ps) passes the slice's setup limit there.
+
+The new budget is not adopted. With the 30 ps margin that it keeps for the
+top, it leaves the slice negative slack in all seven groups: hold
+of the resolve link -50.8 ps (``u_slice1``, FF), setup of the scan inputs
+-71.6 ps (``u_slice5``, SS), setup of the resolve ready -13.5 ps and of
+the reset -4.3 ps, hold of the quad link -12.5 ps, of the credit -9.1 ps,
+of the scan inputs -6.0 ps and of ``busy`` -2.2 ps. The routed slice of
+route 3 would fail its own sign-off under it, so adopting it means a new
+slice layout under the new port delays, its views and another top route
+on them, which have not been run. The first budget stays in the slice
+constraint set and its sign-off setup.
+
+The shift-mode sessions are left out of the record, since OpenSTA passes
+no clock through a clock gate whose test enable is held at 1, so in shift
+mode no clock reaches the slices' registers in the flat run.

@@ -324,14 +324,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0
      - 0 router violations, 0 DRC markers, 0 shorts
      - 58.2% (cell area 4,663.0 um2, route 2: 4,662.8)
-   * - rop_top route 9 (``make signoff``'s chain from a clean checkout; tree 18 ps earlier, hold margin on slice outputs)
-     - routed (0 violations after 14 passes, 4 h 49 min), GDS before the ECO; the ECO and sign-off could not end within the session
-     - +11.7 ps in the flow's final report before the ECO (-3.4 ps at global route)
+   * - rop_top route 9 (``make signoff``'s chain from a clean checkout; tree 18 ps earlier, hold margin on slice outputs; ECO'd as ``r9e``)
+     - signed off: SIGNOFF PASS, 29 checks; core skew 91.2 ps at SS; flat setup -26.2 ps at 7 scan inputs of the upper slices (ECO tries on ``base``: scratch reroute of 242 stripped nets failed, then sign-off's routing check failed on one M4 spacing fault; ``r9f``'s input-slew upsizing stopped before routing)
+     - +3.9 ps (sign-off; +11.7 ps in the flow's report before the ECO)
      - 0
-     - +9.6 ps at global route
+     - +5.6 ps
      - 0
-     - 0 router violations; no DRC run
-     - as route 8 (same floorplan), not measured
+     - 0 router violations, 0 DRC markers, LVS clean
+     - cell area 4,545.61 um2 (top's own cells)
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -1,5 +1,5 @@
-rop_top route 9: the release chain from a clean checkout (not finished)
-=======================================================================
+rop_top route 9: the release chain from a clean checkout, signed off
+====================================================================
 
 Route 9 (variant ``base``) is the top as ``make signoff`` builds it from a
 clean checkout, on rop_slice route 3: ``make -f flow/rop_top.mk final
@@ -63,15 +63,178 @@ The flow's final report before the ECO (fill, ``6_finish.rpt``)::
     worst slack max 11.65
     tns max 0.00
 
-Status
-------
+ECO
+---
 
 The ECO stage began on the routed database at 17:50 by the machine's
-clock, 45 minutes before the session that ran it ended; the ECO, the
-top's sign-off, flat timing, core skew and the simulations could not end
-within it, and none of its databases is kept. Route 9 therefore has no
-sign-off figure, and the top's figures in the README stay route 8's. The
-picture is route 9's final layout before the ECO.
+clock, 45 minutes before the session that ran it ended, and died with
+that session. The build folder survived on the same machine, so the ECO
+was run again on the same routed database (``make -f flow/rop_top.mk eco
+NUM_CORES=14``), and its first two tries failed:
+
+1. Variant ``base``, ECO of commit f0c93c6: the swaps and the one split
+   buffer went in, but the incremental global route stripped the wires of
+   242 untouched nets around the new buffer, and the scratch router could
+   not route them all again::
+
+       [INFO FLW-9841] ECO: 1 loads of r_data[383] over their slew limit behind eco_split_0 at (247.8 36.9)
+       [INFO FLW-9862] ECO wires: 242 nets rerouted in a window of 144.9 x 147.8 um at (168.4 -1.4)
+       [ERROR FLW-9856] ECO wires: 55 routing violations on the rerouted nets
+
+   Fix (commit 3ac39c1): an untouched net whose wire the incremental
+   global route took gets back the wire that the detailed router left
+   (``FLW-9843``); only nets that had no wire go to the scratch router.
+
+2. Variant ``base`` again, on commit 3ac39c1: 240 nets took back their
+   wires, two nets were rerouted, and the stage ended with no marker
+   counted on them. Its whole sign-off failed one item::
+
+       FAIL  routing      5 of 6 items passed, 1172 s
+               fail rules/Metal_Spacing/M4: 1 in build/signoff/rop_top/routing/violations.txt: inst:u_slice1 and r_data[383] at 269.878 38.868 um
+
+   The scratch router had reported that marker, but the count of markers
+   on the rerouted nets compared ``r_data\[383\]`` as the database names
+   it with ``r_data[383]`` as read from the report, and took it for held
+   wiring. Fix (commits c90b1dc and 49ba2b0): the count compares names
+   without their escapes (it finds the marker in that report, where the
+   old count gave 0), and the top's scratch router runs six passes in
+   place of two.
+
+3. Variant ``r9e``, a copy of the same routed database before the ECO, on
+   commit c90b1dc with six passes::
+
+       [INFO FLW-9810] ECO before: setup at SS 11.6 ps (0 endpoints below 0), hold at FF -1.7 ps (4 endpoints below 0), 1 pins over the slew limit at SS, 1 at FF, 0 clock pins over 60 ps at TT
+       [INFO FLW-9641] Clock trim: 16 flavour swaps on the slice lines
+       [INFO FLW-9807] ECO: 473 cells swapped to slower flavours for hold in 4 passes
+       [INFO FLW-9843] ECO: 240 untouched nets that the incremental global route stripped take back their routed wires
+       [INFO FLW-9869] ECO wires: 2 nets rerouted and 0 moved with no routing violation, no other wire changed
+       [INFO FLW-9810] ECO after routing: setup at SS 11.7 ps (0 endpoints below 0), hold at FF 5.6 ps (0 endpoints below 0), 0 pins over the slew limit at SS, 0 at FF, 0 clock pins over 60 ps at TT
+       [INFO FLW-9881] Reroute: the router left no marker, wires unchanged
+
+A fourth try (variant ``r9f``) held every slice input to 120 ps of slew
+at SS by upsizing its top driver, to mend the flat setup miss below. It
+found 645 slice input pins over 120 ps and could mend only 156 of 640
+drivers; the scan inputs of ``u_slice7`` stayed at 304 to 315 ps with
+the strongest size, since the wire up the channel sets their slew. It was
+stopped before routing, and the rule was not kept.
+
+Sign-off
+--------
+
+``signoff run signoff/rop_top.toml -D variant=r9e -j 10 --out
+build/signoff_r9e --record`` on ``r9e``::
+
+    SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 9 (``r9e``)
+     - Route 8 (``r8``)
+   * - Setup at SS / hold at FF
+     - +3.9 ps (``axi_wready`` to the AXI master's output gate) / +5.6 ps
+       (a scan hop in the register ring)
+     - +11.1 ps / +2.8 ps
+   * - Static IR drop, VDD / VSS
+     - 1.37% / 1.46%
+     - 1.25% / 1.38%
+   * - Worst clock slew at TT (limit 60 ps)
+     - 56.4 ps (``u_receive2/read_pointer``)
+     - 45.96 ps
+   * - Port skew at SS (limit 47.15 ps)
+     - 24.7 ps, mean arrival at the port registers 555.1 ps
+     - 27.9 ps, 580.4 ps
+   * - Worst slew, SS
+     - 273.9 ps (limit 320)
+     - none over
+   * - Routing, DRC, LVS
+     - 0 violations, DRC clean (3,166 s beside other runs), LVS clean
+     - same
+   * - Cell area / wire / power
+     - 4,545.61 um2 / 553,867 um / 199.58 mW
+     - 4,532.83 um2 / 553,775 um / 199.495 mW
+
+Project's own measurements
+--------------------------
+
+On ``r9e``'s sign-off netlist and parasitics with the slice's of rop_slice
+route 3 (``make -f scripts/measure.mk flat-timing core-skew budgets
+slvt-share channels`` and ``make -f scripts/sim.mk scan-flush
+reset-four-state idle-power``, with ``TOP_NETLIST``, ``TOP_SPEF``,
+``SIM_TOP_NETLIST`` and ``SIM_TOP_SPEF`` naming the files in
+``build/signoff_r9e``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Route 9
+     - Route 8
+   * - Core skew at SS (limit 100 ps)
+     - **91.2 ps**: the top's registers 496.1 to 615.9 ps, the slices'
+       484.0 to 650.2 ps
+     - 101.2 ps
+   * - Core skew at FF
+     - 80.0 ps
+     - 82.3 ps
+   * - Flat timing, func SS setup
+     - **-26.2 ps at 7 endpoints**, each the first scan register behind a
+       scan input of an upper slice: ``scan_in[22]`` into ``u_slice5``
+       -26.2 ps, ``[26]`` into ``u_slice6`` -24.9 ps, ``[31]`` into
+       ``u_slice7`` -18.0 ps, ``[19]`` into ``u_slice4`` -3.1 ps
+     - -23.9 ps at 4 endpoints
+   * - Flat timing, func FF hold
+     - +5.6 ps
+     - -12.6 ps at 146 endpoints
+   * - Flat timing across the boundary
+     - setup into the slices +24.5 ps, out of them +171.1 ps; hold into
+       them +26.8 ps, out of them +8.5 ps at FF
+     - setup +22.1 ps and +209.6 ps, hold +48.3 ps into them
+   * - Flat timing, shift mode
+     - passes (setup +7,089 ps, hold +12.0 ps)
+     - passes
+   * - SLVT share
+     - 13.17% of the unit's logic cells
+     - not measured (route 7: 13.19%)
+   * - Channels
+     - 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them
+     - same floorplan
+   * - Scan flush
+     - SCAN PASS, 36 chains, 8,192 shift cycles
+     - same
+   * - Four-state reset
+     - RESET PASS, 4,860 checks over 400 cycles
+     - not run on route 8
+
+Diagnosis
+---------
+
+- Core skew: the tree's target 18 ps earlier than route 8's
+  (``CLOCK_SLICE_OFFSET`` -6 ps) brought the top's registers into the
+  slices' span at both corners.
+- Flat hold: the 10 ps that the flow's repairs keep on paths from slice
+  outputs into top registers (``CLOCK_SLICE_HOLD_MARGIN``) covered the
+  optimism of the slice's fast view; the worst hold across the boundary
+  is +8.5 ps at FF.
+- Flat setup: the slice's timing views give each input a scalar setup
+  and hold figure, taken with the constraint set's BUFx2 at the pin, so
+  the top's timing does not see the input slew. The scan inputs of the
+  upper slices reach the pin at 215 to 315 ps of slew after the wire up
+  the channel, where the lower slices' see 30 to 80 ps, and the slice's
+  four hold buffers behind each scan input slow down by some 120 ps. The
+  BUFx6f input buffers of route 9 stand near the ports and do not drive
+  the channel stretch, and the fourth ECO try showed that no driver size
+  at the channel's foot brings those pins under 120 ps. The miss lies on
+  the scan data inputs in the functional mode, where ``scan_en`` is 0.
+  Next: hold the slice's input pins to a slew limit in the top's own
+  constraints at placement, so that the repairs see these nets while
+  their buffers can still go anywhere in the strip, and route the channel
+  stretches on the upper layers.
+- The rebudget from this flat run (Velar-ROP slice port budgets, Record)
+  leaves the slice negative slack in all seven of its groups with the
+  30 ps margin for the top, so it is not adopted: that needs a new slice
+  layout under it and another top route.
 
 .. image:: rop_top_route_9.png
    :width: 100%

@@ -9,12 +9,12 @@ copies of one hardened slice partition (`rop_slice`, two blend lanes and four
 128x64 SRAMs each) and a top level (`rop_top`) that holds the fragment input,
 the distributor, the register ring and the write-out.
 
-![rop_top, routed](runs/rop_top_route_8.png)
+![rop_top, routed](runs/rop_top_route_9.png)
 
-The picture is the assembled top as routed in run rop_top route 8: the
-eight slices in two rows of four, the strip of top logic along the south
-edge, the three channels between the lower slices and the row gap, with
-no cell in them.
+The picture is the assembled top as routed in run rop_top route 9, after
+its ECO: the eight slices in two rows of four, the strip of top logic
+along the south edge, the three channels between the lower slices and
+the row gap, with no cell in them.
 
 ## Status
 
@@ -25,70 +25,67 @@ among them, the rest not applicable), and its figures stand in
 clean checkout, whose first sign-off failed on 16 pins over the slew limit
 at FF until the ECO stage mended them).
 
-`rop_top` is **signed off by sign-off, with two of the project's own
-checks open**. Route 8 (run record rop_top route 8, variant `r8`) ends its
-whole sign-off run with `--record` in SIGNOFF PASS: 29 checks pass, among
-them slack (setup +11.1 ps, hold +2.8 ps), electrical, clocks, ir (1.25%
-and 1.38%), routing (no router violation), drc and lvs. Route 7, with the
-one net that its detailed router left marked rerouted by the ECO stage
-(run record rop_top route 7 reroute, variant `r7d`), passed the same way.
+`rop_top` is **signed off by sign-off, with one of the project's own
+checks open**. Route 9 (run record rop_top route 9), built by `make
+signoff`'s chain from a clean checkout on rop_slice route 3, ends its
+whole sign-off run with `--record` on its ECO'd database (variant `r9e`)
+in SIGNOFF PASS: 29 checks pass, among them slack (setup +3.9 ps, hold
++5.6 ps), electrical, clocks, ir (1.37% and 1.46%), routing, drc and lvs.
+Routes 7 and 8 passed the same way.
 
-The project's own measurements on route 8 leave two misses. Core skew
-across both levels is 101.2 ps at SS against 100 ps (route 7: 123.8 ps):
-the top's tree now aims at the slices' mean register arrival, and the
-routed top came out 18 ps later than the slices. Flat timing misses setup
-by 23.9 ps at four scan inputs to the upper slices and hold by 12.6 ps at
-FF at 146 receive-FIFO entries fed by slice outputs, where the top's
-sign-off on the slice's fast view finds +2.8 ps. Route 9, built by `make
-signoff`'s chain from a clean checkout, carries the fix of each cause (run
-record rop_top route 8, Diagnosis); it was routed with no router
-violation (setup +11.7 ps in the flow's report before the ECO), but its
-ECO and sign-off could not end within the session that ran it, so it has
-no sign-off figure (run record rop_top route 9). The RTL is frozen (see below). Open items
-are listed under "Open" and in `signoff/pending`.
+The project's own measurements on route 9 close core skew (91.2 ps at SS,
+80.0 ps at FF, against 100 ps) and flat hold (+5.6 ps at FF). Flat timing
+still misses setup by 26.2 ps at SS at seven endpoints: the scan inputs
+of the upper slices into their first scan registers, in the functional
+mode. The slice's timing views give its inputs scalar setup figures, so
+the top's own timing does not see the 215 to 315 ps of slew with which
+those nets arrive up the channels (run record rop_top route 9,
+Diagnosis). The rebudget from route 9's flat run is recorded and not
+adopted. The RTL is frozen (see below). Open items are listed under
+"Open" and in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +11.6 ps after the ECO's 24 swaps and one split net (route 2: +12.7 ps) | sign-off of rop_slice route 3 |
 | Hold at FF, slice | 0 | +12.1 ps (route 2: +9.0 ps) | same |
 | Slice output slew, 20 fF | 120 ps at the pin | 80.4 ps (r_valid) | sign-off of rop_slice route 2 |
-| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +11.1 ps after the ECO (route 7: +16.0 ps) | sign-off of rop_top route 8 |
-| Hold at FF, top | 0 | +2.8 ps (route 7: +7.3 ps) | sign-off of route 8 |
-| Slew, top | 320 ps at SS | none over (route 7: worst 278 ps; route 6: 17 over, worst 406 ps) | sign-off of route 8 (electrical check) |
-| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 45.96 ps; port skew 27.9 ps against 47.15 ps (route 7: 45.9 and 29.8 ps) | sign-off of route 8 |
-| Flat timing across both levels, SS and FF | met | setup -23.9 ps at 4 endpoints (`scan_in` to the upper slices); hold -12.6 ps at FF at 146 endpoints (slice outputs into the receive FIFOs); paths into the slices +22.1 ps setup, +48.3 ps hold (route 7: setup -39.0 ps, hold +4.2 ps) | `make -f scripts/measure.mk flat-timing` on route 8 |
+| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +3.9 ps after the ECO (route 8: +11.1 ps) | sign-off of rop_top route 9 (`r9e`) |
+| Hold at FF, top | 0 | +5.6 ps (route 8: +2.8 ps) | sign-off of route 9 |
+| Slew, top | 320 ps at SS | none over, worst 273.9 ps (route 8: none over; route 6: 17 over, worst 406 ps) | sign-off of route 9 (electrical check) |
+| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 56.4 ps; port skew 24.7 ps against 47.15 ps (route 8: 45.96 and 27.9 ps) | sign-off of route 9 |
+| Flat timing across both levels, SS and FF | met | **setup -26.2 ps at SS at 7 endpoints** (scan inputs of the upper slices into their first scan registers, func mode); hold +5.6 ps at FF; across the boundary setup +24.5 ps into the slices, hold +8.5 ps out of them; shift mode passes (route 8: setup -23.9 ps, hold -12.6 ps) | `make -f scripts/measure.mk flat-timing` on route 9 |
 | Sustained throughput | at least 12 samples a cycle | 14.78 | bench `workload`, sign-off bench check |
 | Write-out of a 32-bit tile | at most 320 cycles | 303 | bench `workload` |
 | Latency, acceptance to bank write | at most 12 cycles | 12 | bench `latency` |
 | Slice cells | limit 52,000 at synthesis | 31,609 synthesized, 35,680 placed | sign-off size check |
 | Slice outline | near 3:2 | 129.006 x 85.320 um, 1.512 | `make -f scripts/measure.mk slice-utilization` |
 | Slice utilization | 54% at start | 54.0% at start, 58.2% routed | same and sign-off |
-| SLVT share of all cells | at most 32% | 13.19% (both levels routed) | `make -f scripts/measure.mk slvt-share` on route 7 |
+| SLVT share of all cells | at most 32% | 13.17% (both levels routed; route 7: 13.19%) | `make -f scripts/measure.mk slvt-share` on route 9 |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check, routes 2 and 3 |
-| Channels | plain, at most 12 um | 11.826 um wide, row gap 11.880 um, no logic cell in them (route 7: 11.790 to 11.826 um) | `make -f scripts/measure.mk channels` on route 8 |
+| Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 |
 | Idle power | under 15% of sustained | 5.42% (standard cells, 3.60 of 66.39 mW; route 6: 5.32%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 7 |
-| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7 and 8 |
-| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` |
-| Core skew across both levels | at most 100 ps | 101.2 ps at SS, 82.3 ps at FF (route 7: 123.8 and 100.7 ps) | `make -f scripts/measure.mk core-skew` on route 8 |
-| Static IR drop, top | 2.0% | 1.25% VDD, 1.38% VSS (route 7: 1.25%, 1.41%); with the slice's 0.70%, 1.95% and 2.08% of the 3% per rail | sign-off of route 8 |
-| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (route 7: the same after the ECO's reroute of `net7688`) | sign-off of route 8; of route 7 rerouted (`r7d`) |
+| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 |
+| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 |
+| Core skew across both levels | at most 100 ps | 91.2 ps at SS, 80.0 ps at FF (route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 |
+| Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (route 8: 1.25%, 1.38%); with the slice's 0.70%, 2.07% and 2.16% of the 3% per rail | sign-off of route 9 |
+| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (routes 7 and 8 the same) | sign-off of route 9 |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (top on commit 0a79f4d) |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (slice in rop_slice route 3's run, top in route 9's) |
 
 The slice figures come from the sign-off run on rop_slice route 3, the
 slice rebuilt from a clean checkout with the flow and ECO of commit
 f0c93c6 (recorded in the commit that adds its run record); the output
 slew is route 2's (commit d75958f, recorded in commit 1800cbc). The top's
-routes 7 and 8 were made on route 2's slice. The top's figures come from
-route 8, made on the flow of commit 81add18 with the ECO stage of commit
-5d98f55, and its whole sign-off run with `--record` (recorded in the
-commit that adds run record rop_top route 8). Flat timing, core skew,
-channels and the scan flush are measured on route 8's sign-off netlists
-and parasitics; the SLVT share and idle power are route 7's (route 7 was
+figures come from route 9, made on rop_slice route 3 by the flow of
+commit 50e39e6 up to its detailed route and the ECO stage of commit
+c90b1dc with the scratch router's six passes that commit 49ba2b0 writes
+into the flow, and from its whole sign-off run with `--record` (recorded
+in commit 968d326). Flat timing, core skew, SLVT share, channels, the
+scan flush and the four-state reset simulation are measured on route 9's
+sign-off netlists and parasitics; idle power is route 7's (route 7 was
 made on the flow of commit acfc18a and recorded in the commit that added
-its run record), since route 8's runs of both were cut off when the
-machine holding it was replaced. The others come from the runs named in
-`runs/`, made on the commits that added their rows.
+its run record). The others come from the runs named in `runs/`, made on
+the commits that added their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
@@ -192,34 +189,29 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
-- Core skew across both levels: 101.2 ps at SS on route 8 against 100 ps
-  (route 7: 123.8 ps), 82.3 ps at FF. The top's registers lie within
-  54.7 ps (596.0 to 650.7 ps) and the slices' within 91.6 ps (549.5 to
-  641.1 ps), but the top's mean came out 18 ps later than the slices'.
-  Route 9 is built with the top's target 18 ps earlier
-  (`CLOCK_SLICE_OFFSET` -6 ps).
-- Flat timing on route 8: setup -23.9 ps at SS at 4 endpoints
-  (`scan_in` into the first scan registers of `u_slice6` and `u_slice7`,
-  behind the port's BUFx2 input buffer), and hold -12.6 ps at FF at 146
-  receive-FIFO entry registers fed by slice outputs, where the slice's fast
-  view is about 15 ps optimistic. Route 9's flow sizes up the long scan inputs'
-  buffers where placement leaves a small one (route 9's placement had
-  already split those nets behind BUFx6f) and keeps 10 ps more hold on slice outputs into the top's
-  registers in the flow's repairs. Shift mode passes.
-- The ECO stages of both levels route the cells they add, and every net
-  left without a wire, on a cropped scratch copy
-  (`flow/common/eco_wires.tcl`). That path ran to its end on rop_slice
-  route 3 (one split net, its neighbour rerouted, sign-off passed), and on
-  the top only for route 7's one marked net; no top ECO has added a cell
-  yet.
-- Route 9 of the top, with the tree 18 ps earlier and the hold margin on
-  slice outputs, was routed, but its ECO and sign-off could not end
-  within the session that ran it (run record rop_top route 9): core skew
-  and flat timing with the new tree are not yet measured.
-- The rebudget from the flat run on route 3 is recorded in
-  `doc/budgets.rst` and not adopted. It must come from a flat run in which
-  core skew holds, and adoption needs a new slice layout, its views and
-  another top route.
+- Flat timing on route 9: setup -26.2 ps at SS at 7 endpoints, each the
+  first scan register behind a scan input of an upper slice (`scan_in[22]`
+  into `u_slice5`, `[26]` into `u_slice6`, `[31]` into `u_slice7`, `[19]`
+  into `u_slice4`), in the functional mode. The slice's timing views give
+  each input a scalar setup figure taken with a BUFx2 at the pin, and these
+  nets reach the upper slices' pins at 215 to 315 ps of slew after the
+  wire up the channel, which slows the slice's hold buffers behind them by
+  some 120 ps. No driver size at the channel's foot mends that slew (run
+  record rop_top route 9, ECO, fourth try). Next: a slew limit on the
+  slice's input pins in the top's own constraints at placement, and the
+  channel stretches on the upper layers. Hold (+5.6 ps at FF) and shift
+  mode pass.
+- The rebudget from route 9's flat run, in which core skew holds, is
+  recorded in `doc/budgets.rst` and not adopted: with the 30 ps margin it
+  gives the top, it leaves the slice negative slack in all seven of its
+  port groups (hold of the resolve link -50.8 ps at FF, setup of the scan
+  inputs -71.6 ps at SS, the others -2 to -14 ps), so adoption needs a new
+  slice layout under it, its views and another top route.
+- Release 1.0 (`doc/release.rst`) names route 9 and rop_slice route 3 and
+  lists the two items above as its misses. Its `make signoff` run from a
+  clean checkout (commit f0c93c6) was not one unbroken run: its top ECO
+  died with the session that ran it and was run again, with two fixes,
+  on the kept routed database.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so flat timing in shift mode times only ungated
   registers (sign-off itself times them), and the budgets use the func
