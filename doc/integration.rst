@@ -10,14 +10,13 @@ eight ``rop_slice`` partitions. Its ports and registers are specified in the
 Velar-ROP interface specification.
 
 ``rop_slice`` is signed off. ``rop_top``'s last route (run record rop_top
-route 8, flow variant ``r8``) ends its whole sign-off in SIGNOFF PASS, but
-two of the project's own checks stay open across both levels: core skew
-is 101.2 ps at SS against 100 ps, and flat timing misses setup by 23.9 ps
-at four scan inputs and hold by 12.6 ps at FF into the receive FIFOs.
-Figures marked "route 8" below come from that route and its sign-off run;
-figures marked "route 7" come from the route before it, with the same
-floorplan, pins and scan chains, where route 8 gave no figure. All will
-change with the next route of the top. Figures marked "route 6" come from
+route 9, flow variant ``r9e``) ends its whole sign-off in SIGNOFF PASS,
+and core skew across both levels holds (91.2 ps at SS), but flat timing
+across both levels still misses setup by 26.2 ps at SS at the scan inputs
+of the four upper slices in the functional mode. Figures marked "route 9"
+below come from that route and its sign-off run; figures marked "route 8"
+and "route 7" come from the routes before it, with the same floorplan,
+pins and scan chains, where route 9 gave no figure. Figures marked "route 6" come from
 the route before it, on the same floorplan, pins and scan chains. Figures that
 rest on the typical-only SRAM view are estimates.
 
@@ -108,18 +107,18 @@ from the bumps. It is shared between the levels, since their drops add:
      - sign-off of rop_slice route 2
    * - ``rop_top``
      - 2.0%
-     - 1.25% VDD, 1.38% VSS, in the strip's top row
-     - sign-off of route 8
+     - 1.37% VDD, 1.46% VSS, in the strip's top row
+     - sign-off of route 9
    * - unit
      - 3%
-     - 2.08% at most, the sum of the two
+     - 2.16% at most, the sum of the two
      -
 
 The drop of the GPU's grid and package ahead of the bumps is not part of
 the 3%. The analysis feeds each slice's whole current at its supply points,
 and uses 1.2 mW for each of the 32 SRAMs. The unit drew 199.5 mW in the
 sustained workload at TT, 186.9 mW of it in the eight slices (sign-off of
-route 7, an estimate; route 8: 199.5 mW).
+route 7, an estimate; route 9: 199.6 mW).
 
 Clocks
 ------
@@ -130,7 +129,7 @@ are fed. The port budgets below count from the mean clock arrival at the
 unit's own registers, so the GPU balances its tree against that insertion
 delay, which the unit's Liberty views carry as their clock tree arcs.
 
-.. list-table:: Clocks, with insertion as the mean arrival at the port registers (sign-off of route 7; route 8 at SS: 580.4 ps)
+.. list-table:: Clocks, with insertion as the mean arrival at the port registers (sign-off of route 9)
    :header-rows: 1
 
    * - Clock
@@ -139,24 +138,23 @@ delay, which the unit's Liberty views carry as their clock tree arcs.
      - Notes
    * - ``clk``
      - 0.943 ns (1.06 GHz)
-     - 541 / 391 / 305 ps
+     - 555 / 399 / 310 ps
      - Fragment port, slices, AXI master
    * - ``ring_clk``
      - 5.0 ns (200 MHz)
-     - 234 / 165 / 126 ps
+     - 235 / 166 / 127 ps
      - Ring node only, asynchronous to ``clk``
    * - both, ``shift`` mode
      - 10.0 ns (100 MHz)
      -
      - Scan shift
 
-Route 8's tree is 39 ps later at SS than route 7's at the port registers,
-since it aims the top's registers at the slices' mean; its TT and FF
-insertion were not read before the route was lost with its machine.
-Measured flat across both levels on route 8 at SS, the slices' registers
-see ``clk`` between 549.5 and 641.1 ps and the top's between 596.0 and
-650.7 ps, so core skew is 101.2 ps against the specification's 100 ps
-(82.3 ps at FF). The top's port registers lie within 27.9 ps of their mean.
+Route 9's tree aims the top's registers at the slices' mean register
+arrival. Measured flat across both levels on route 9 at SS, the slices'
+registers see ``clk`` between 484.0 and 650.2 ps and the top's between
+496.1 and 615.9 ps, so core skew is 91.2 ps against the specification's
+100 ps (80.0 ps at FF). The top's port registers lie within 24.7 ps of
+their mean.
 
 ``ring_clk`` has no phase or frequency relation to ``clk``. Every crossing
 between them is inside the unit, through an 8-entry Gray-pointer FIFO and
@@ -241,8 +239,8 @@ setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
 
 ``frag_ready`` comes straight from a register, and the AXI outputs come from
 a register stage at the east edge. ``test_mode`` and ``scan_en`` are static
-in every mode and have no budget. Setup of route 8 is met at every corner
-(+11.1 ps at SS), and hold at FF (+2.8 ps).
+in every mode and have no budget. Setup of route 9 is met at every corner
+(+3.9 ps at SS), and hold at FF (+5.6 ps).
 
 Test
 ----
@@ -361,11 +359,14 @@ neighbours keep the constraint set's terms.
 
 The budgets count from the mean clock arrival at the slice's registers. The
 rebudget from flat timing is recorded in the Velar-ROP slice port budgets
-note and not adopted. Flat timing of route 8 passes every path into the
-slices (setup +22.1 ps, hold +48.3 ps at their worst) and setup out of
-them (+209.6 ps), but misses hold by 12.6 ps at FF out of them into the
-receive FIFOs, where the slice's fast view is about 15 ps optimistic, and
-setup by 23.9 ps at four scan inputs to the upper slices.
+note and not adopted. Flat timing of route 9 passes hold everywhere
+(+5.6 ps at FF, +8.5 ps out of the slices) and setup across the boundary
+(+24.5 ps into the slices, +171.1 ps out of them), but misses setup by
+26.2 ps at SS behind the scan inputs of the upper slices: the slice's
+views give each input a scalar setup figure taken with a BUFx2 at the
+pin, and those nets reach the pins at 215 to 315 ps of slew up the
+channels. An integrator who drives the slice's inputs through long wires
+should allow for that.
 
 Hand-off views
 --------------

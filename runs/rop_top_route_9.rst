@@ -222,15 +222,18 @@ Diagnosis
   the top's timing does not see the input slew. The scan inputs of the
   upper slices reach the pin at 215 to 315 ps of slew after the wire up
   the channel, where the lower slices' see 30 to 80 ps, and the slice's
-  four hold buffers behind each scan input slow down by some 120 ps. The
-  BUFx6f input buffers of route 9 stand near the ports and do not drive
-  the channel stretch, and the fourth ECO try showed that no driver size
-  at the channel's foot brings those pins under 120 ps. The miss lies on
-  the scan data inputs in the functional mode, where ``scan_en`` is 0.
-  Next: hold the slice's input pins to a slew limit in the top's own
-  constraints at placement, so that the repairs see these nets while
-  their buffers can still go anywhere in the strip, and route the channel
-  stretches on the upper layers.
+  four hold buffers behind each scan input slow down by some 120 ps. Read
+  from the routed database, the last driver of each of these nets is a
+  BUFx2 in the strip at the channel's foot (``input334`` of
+  ``u_slice7/scan_in[3]`` at (437.2, 36.7) um, its pin at (443.9, 136.2)
+  um), so some 100 um of wire up the channel and across the row gap,
+  routed there on M2 to M5, sets the slew; the fourth ECO try showed
+  that no size of that driver brings the pins under 120 ps. The miss lies
+  on the scan data inputs in the functional mode, where ``scan_en`` is 0.
+  Next, to be judged at global route: keep the vertical channel stretches
+  off M3 (a smaller share of M3 inside the channels), so that they run on
+  M5 and M7, and hold the slice's input pins to a slew limit in the top's
+  own constraints so that the repairs see these nets.
 - The rebudget from this flat run (Velar-ROP slice port budgets, Record)
   leaves the slice negative slack in all seven of its groups with the
   30 ps margin for the top, so it is not adopted: that needs a new slice

@@ -197,10 +197,12 @@ scan-flush reset-four-state idle-power`; `self-test` and
   nets reach the upper slices' pins at 215 to 315 ps of slew after the
   wire up the channel, which slows the slice's hold buffers behind them by
   some 120 ps. No driver size at the channel's foot mends that slew (run
-  record rop_top route 9, ECO, fourth try). Next: a slew limit on the
-  slice's input pins in the top's own constraints at placement, and the
-  channel stretches on the upper layers. Hold (+5.6 ps at FF) and shift
-  mode pass.
+  record rop_top route 9, ECO, fourth try): each net's last driver already
+  stands at the channel's foot, and some 100 um of wire up the channel,
+  on M2 to M5, sets the slew. Next, to be judged at global route: keep
+  the channel stretches off M3, so that they run on M5 and M7, and a slew
+  limit on the slice's input pins in the top's own constraints. Hold
+  (+5.6 ps at FF) and shift mode pass.
 - The rebudget from route 9's flat run, in which core skew holds, is
   recorded in `doc/budgets.rst` and not adopted: with the 30 ps margin it
   gives the top, it leaves the slice negative slack in all seven of its
