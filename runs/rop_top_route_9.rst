@@ -230,10 +230,11 @@ Diagnosis
   routed there on M2 to M5, sets the slew; the fourth ECO try showed
   that no size of that driver brings the pins under 120 ps. The miss lies
   on the scan data inputs in the functional mode, where ``scan_en`` is 0.
-  Next, to be judged at global route: keep the vertical channel stretches
-  off M3 (a smaller share of M3 inside the channels), so that they run on
-  M5 and M7, and hold the slice's input pins to a slew limit in the top's
-  own constraints so that the repairs see these nets.
+  Next, to be judged at global route: give these 16 nets the upper
+  vertical layers (M5, M7) or double width in the channels, within what
+  the channels' buses leave free there, and hold the slice's input pins
+  to a slew limit in the top's own constraints so that the repairs see
+  these nets.
 - The rebudget from this flat run (Velar-ROP slice port budgets, Record)
   leaves the slice negative slack in all seven of its groups with the
   30 ps margin for the top, so it is not adopted: that needs a new slice
