@@ -206,6 +206,17 @@ reset-four-state idle-power``, with ``TOP_NETLIST``, ``TOP_SPEF``,
    * - Four-state reset
      - RESET PASS, 4,860 checks over 400 cycles
      - not run on route 8
+   * - Idle power, standard cells
+     - 5.45% of sustained (3.62 of 66.49 mW), POWER PASS
+     - not measured (route 7: 5.42%)
+
+The idle-power session first read the slice's parasitics under the eight
+slice clock gates as well (``get_cells u_slice*`` also names
+``u_slice_gate*``), which gave 9.2 million warnings of pins not found and
+no other change; the script now takes the slices by their cell and
+stops unless it finds eight, and the run again gave 5.45%. Its parasitic
+annotation leaves 3,278 drivers without parasitics, which were not
+examined.
 
 Diagnosis
 ---------

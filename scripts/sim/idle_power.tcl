@@ -14,7 +14,12 @@ set_load 5 [all_outputs]
 # PARASITICS
 if {$::env(TOP_SPEF) ne ""} {
   read_spef $::env(TOP_SPEF)
-  foreach instance [get_cells u_slice*] {
+  # The slices by their cell, since u_slice* also names the top's slice clock gates (u_slice_gate*)
+  set slices [get_cells -filter "ref_name == rop_slice" *]
+  if {[llength $slices] != 8} {
+    error "POWER: [llength $slices] rop_slice instances found, 8 expected"
+  }
+  foreach instance $slices {
     read_spef -path [get_full_name $instance] $::env(SLICE_SPEF)
   }
   report_parasitic_annotation

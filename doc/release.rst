@@ -1,0 +1,133 @@
+Velar-ROP release 1.0
+=====================
+
+Release 1.0 is the first hand-off of Velar-ROP to chip integration: one
+``rop_top`` hard block holding eight ``rop_slice`` partitions, in ASAP7 at
+1.06 GHz. It is made of these builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Made on
+   * - ``rop_slice``
+     - rop_slice route 3, flow variant ``base``
+     - the RTL of the freeze (commit 3703356) with the link-stage change
+       of the top; the flow of commit 50e39e6 up to routing and the ECO
+       stage of commit f0c93c6
+   * - ``rop_top``
+     - rop_top route 9, flow variant ``r9e``
+     - the same RTL, on rop_slice route 3's views; the flow of commit
+       50e39e6 up to detailed routing and the ECO stage of commit c90b1dc,
+       with the scratch router's six passes that commit 49ba2b0 writes into
+       the flow
+
+The views that chip integration receives were gathered by ``make
+handoff-views TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`` on commit
+01631e7 (HANDOFF PASS, 24 views; the manifest in ``build/handoff`` names
+each file with its size and sha256). The Velar-ROP integration notes say
+what each view promises.
+
+Sign-off
+--------
+
+Each level's whole sign-off run with ``--record``, whose figures stand in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS / hold at FF
+     - Other figures
+   * - ``rop_slice``
+     - SIGNOFF PASS, 28 checks passed
+     - +11.6 ps / +12.1 ps
+     - IR drop 0.70%; clock skew 73.8 ps; cell area 4,663.0 um2; 23.4 mW
+   * - ``rop_top``
+     - SIGNOFF PASS, 29 checks passed
+     - +3.9 ps / +5.6 ps
+     - IR drop 1.37% (VDD) and 1.46% (VSS); port skew 24.7 ps; clock slew
+       56.4 ps at TT; 199.6 mW for the unit in the sustained workload at TT
+
+The release bars (``signoff run NAME.toml --release``):
+
+RELEASE-VERDICTS
+
+Project's own measurements
+--------------------------
+
+On the sign-off netlists and parasitics of both levels (run record
+rop_top route 9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Target
+     - Result
+   * - Core skew across both levels
+     - at most 100 ps
+     - met: 91.2 ps at SS, 80.0 ps at FF
+   * - Flat timing across both levels, SS and FF, both modes
+     - met
+     - **missed**: setup -26.2 ps at SS at 7 endpoints; hold +5.6 ps at
+       FF; shift mode met
+   * - Static IR drop, both levels on one rail
+     - at most 3%
+     - met: 2.07% (VDD) and 2.16% (VSS)
+   * - SLVT share
+     - at most 32%
+     - met: 13.17%
+   * - Channels
+     - plain, at most 12 um
+     - met: 11.790 to 11.826 um, no cell in them
+   * - Scan flush
+     - every chain
+     - met: 36 chains
+   * - Four-state reset simulation
+     - no control output unknown
+     - met: 4,860 checks
+   * - Idle power
+     - under 15% of sustained
+     - IDLE-POWER
+   * - Port budgets
+     - one rebudget from a flat run, adopted
+     - **not adopted**: recorded from route 9's flat run
+
+Listed misses
+-------------
+
+- Flat setup, -26.2 ps at SS at the scan inputs of the four upper slices,
+  into their first scan registers, in the functional mode (``scan_en`` at
+  0). The slice's timing views give each input a scalar setup figure taken
+  with a BUFx2 at the pin, so the top's own timing does not see that these
+  nets reach the upper slices' pins at 215 to 315 ps of slew, after some
+  100 um of wire up a channel from their driver at its foot. No driver size
+  mends it; the next route gives these nets the upper layers or double
+  width in the channels.
+- The rebudget from route 9's flat run leaves the slice negative slack in
+  all seven port groups with the 30 ps margin that it keeps for the top,
+  so the slice and the top keep the first budget, under which both sign
+  off. Adoption needs a new slice layout under the new port delays and
+  another top route.
+- Flat timing in shift mode times only ungated registers, since OpenSTA
+  passes no clock through a clock gate whose test enable is held at 1;
+  sign-off times them.
+- Six mutants survive the bench (Velar-ROP verification, Mutants).
+
+How the release was built
+-------------------------
+
+``make signoff NUM_CORES=14`` ran from a clean checkout of commit f0c93c6.
+It built and signed off the slice, and built the top through detailed
+routing (0 violations after 14 passes). The session that ran it ended
+during the top's ECO, and the build folder was kept. The ECO was then run
+on the kept routed database three times (run record rop_top route 9, ECO):
+the first two tries failed and led to commits 3ac39c1 and c90b1dc, and the
+third, on a copy of the same routed database (``r9e``), was signed off.
+This release is therefore not one unbroken ``make signoff`` run, and no
+run from a clean checkout of the final flow has yet reproduced its
+figures end to end.

@@ -44,6 +44,11 @@ Diagnosis). The rebudget from route 9's flat run is recorded and not
 adopted. The RTL is frozen (see below). Open items are listed under
 "Open" and in `signoff/pending`.
 
+Release 1.0 (`doc/release.rst`) is rop_slice route 3 with rop_top route
+9, their sign-off verdicts, the hand-off views gathered from them
+(`make handoff-views TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`,
+HANDOFF PASS, 24 views) and the two misses above.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +11.6 ps after the ECO's 24 swaps and one split net (route 2: +12.7 ps) | sign-off of rop_slice route 3 |
@@ -63,7 +68,7 @@ adopted. The RTL is frozen (see below). Open items are listed under
 | SLVT share of all cells | at most 32% | 13.17% (both levels routed; route 7: 13.19%) | `make -f scripts/measure.mk slvt-share` on route 9 |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check, routes 2 and 3 |
 | Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 |
-| Idle power | under 15% of sustained | 5.42% (standard cells, 3.60 of 66.39 mW; route 6: 5.32%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 7 |
+| Idle power | under 15% of sustained | 5.45% (standard cells, 3.62 of 66.49 mW; route 7: 5.42%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 |
 | Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 |
 | No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 |
 | Core skew across both levels | at most 100 ps | 91.2 ps at SS, 80.0 ps at FF (route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 |
@@ -81,11 +86,10 @@ commit 50e39e6 up to its detailed route and the ECO stage of commit
 c90b1dc with the scratch router's six passes that commit 49ba2b0 writes
 into the flow, and from its whole sign-off run with `--record` (recorded
 in commit 968d326). Flat timing, core skew, SLVT share, channels, the
-scan flush and the four-state reset simulation are measured on route 9's
-sign-off netlists and parasitics; idle power is route 7's (route 7 was
-made on the flow of commit acfc18a and recorded in the commit that added
-its run record). The others come from the runs named in `runs/`, made on
-the commits that added their rows.
+scan flush, the four-state reset simulation and idle power are measured
+on route 9's sign-off netlists and parasitics (idle power with the
+script of the commit that adds it to the README). The others come from
+the runs named in `runs/`, made on the commits that added their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
@@ -182,7 +186,7 @@ scan-flush reset-four-state idle-power`; `self-test` and
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow setup, floorplan, power grid and scan scripts per level |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, review, integration notes, protocol models, verification, budgets |
+| `doc/` | specification, interface, review, integration notes, protocol models, verification, budgets, release |
 | `runs/` | run records and layout pictures |
 | `scripts/` | own measurements and simulations |
 | `tests/` | unit benches of the blender, slice, top and ring; cases of the own checks |
