@@ -92,7 +92,7 @@ rop_top route 9):
      - met: 4,860 checks
    * - Idle power
      - under 15% of sustained
-     - IDLE-POWER
+     - met: 5.45% (standard cells, 3.62 of 66.49 mW at TT)
    * - Port budgets
      - one rebudget from a flat run, adopted
      - **not adopted**: recorded from route 9's flat run
