@@ -238,8 +238,17 @@ Diagnosis
   BUFx2 in the strip at the channel's foot (``input334`` of
   ``u_slice7/scan_in[3]`` at (437.2, 36.7) um, its pin at (443.9, 136.2)
   um), so some 100 um of wire up the channel and across the row gap,
-  routed there on M2 to M5, sets the slew; the fourth ECO try showed
-  that no size of that driver brings the pins under 120 ps. The miss lies
+  routed there on M2 to M5, sets the slew. ``flow/rop_top/input_slew_probe.tcl``
+  on ``r9e`` with its sign-off parasitics at SS gives the slew at the pin
+  with each size of that driver::
+
+      PROBE u_slice7/scan_in[3] behind input334 (BUFx2_ASAP7_75t_L): 315.1 ps, BUFx4_ASAP7_75t_L 258.3, BUFx6f_ASAP7_75t_L 240.3, BUFx12_ASAP7_75t_L 224.4, BUFx16f_ASAP7_75t_L 220.1, BUFx24_ASAP7_75t_L 217.4
+      PROBE u_slice6/scan_in[2] behind input328 (BUFx2_ASAP7_75t_L): 285.2 ps, BUFx4_ASAP7_75t_L 213.0, BUFx6f_ASAP7_75t_L 191.5, BUFx12_ASAP7_75t_L 173.4, BUFx16f_ASAP7_75t_L 168.6, BUFx24_ASAP7_75t_L 165.5
+      PROBE u_slice1/scan_in[2] behind input338 (BUFx2_ASAP7_75t_L): 75.4 ps, BUFx4_ASAP7_75t_L 48.2, BUFx6f_ASAP7_75t_L 35.1, BUFx12_ASAP7_75t_L 30.0, BUFx16f_ASAP7_75t_L 25.9, BUFx24_ASAP7_75t_L 26.1
+
+  A stronger driver takes 60 to 100 ps off the upper slices' pins, but
+  leaves 165 to 217 ps, which the wire sets; on the lower slice the pin
+  follows the driver. The miss lies
   on the scan data inputs in the functional mode, where ``scan_en`` is 0.
   Next, to be judged at global route: give these 16 nets the upper
   vertical layers (M5, M7) or double width in the channels, within what
