@@ -52,9 +52,18 @@ Each level's whole sign-off run with ``--record``, whose figures stand in
      - IR drop 1.37% (VDD) and 1.46% (VSS); port skew 24.7 ps; clock slew
        56.4 ps at TT; 199.6 mW for the unit in the sustained workload at TT
 
-The release bars (``signoff run NAME.toml --release``):
+The release bars, on the same builds and a checkout of commit 01631e7
+(``signoff run signoff/rop_slice.toml --release`` and ``signoff run
+signoff/rop_top.toml -D variant=r9e --release``, each with its own
+``--out``)::
 
-RELEASE-VERDICTS
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With ``--release`` the record check compares the run's figures with
+``runs/signoff.csv``, and all of them matched (21 for the slice, 22 for
+the top). Sign-off's pending list holds none of its own checks; the rows
+of ``signoff/pending`` are the project's own measurements below.
 
 Project's own measurements
 --------------------------
