@@ -45,9 +45,11 @@ adopted. The RTL is frozen (see below). Open items are listed under
 "Open" and in `signoff/pending`.
 
 Release 1.0 (`doc/release.rst`) is rop_slice route 3 with rop_top route
-9, their sign-off verdicts, the hand-off views gathered from them
-(`make handoff-views TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`,
-HANDOFF PASS, 24 views) and the two misses above.
+9: both pass sign-off's release bars (`signoff run ... --release`:
+SIGNOFF PASS, 29 and 30 checks, the recorded figures matched), the
+hand-off views were gathered from them (`make handoff-views
+TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`, HANDOFF PASS, 24 views),
+and the two misses above are listed with it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
