@@ -161,7 +161,11 @@ records) on 6 cores, 25 minutes, exit status 0; on a clean checkout of
 5d98f55 on 4 cores beside the slice's flow, 55 minutes, exit status 0;
 on a clean checkout of f0c93c6 (the ECO changes of rop_slice route 3) on
 3 cores at low priority beside a detailed route of 14 threads, 58
-minutes, exit status 0 (with the locked limits compared).
+minutes, exit status 0 (with the locked limits compared); on a clean
+checkout of 257d19e (route 9's ECO fixes) on 4 cores beside two sign-off
+runs, 55 minutes, exit status 0; on a clean checkout of 2f1f405 (route
+9's records and the idle-power script) on 6 cores beside a sign-off run
+and an ECO, 51 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
