@@ -83,6 +83,11 @@ final: place
 # Hold buffers need the detailed router again, whose first pass alone took 31 minutes on the
 # routed top of route 6 with 4 threads, so they mend only hold below ECO_BUFFER_HOLD_MARGIN; the
 # flavour swaps keep the full margin.
+# eco_repair_block_input_slew (ECO_BLOCK_INPUT_PINS, ECO_BLOCK_INPUT_SLEW) upsizes the drivers of
+# slice input pins over a slew limit. It is not set here: on route 9 (variant r9g) it upsized the
+# 16 drivers of the upper slices' scan inputs, but the scratch reroute of their 34 nets in a
+# window of 356 x 134 um took some 15 minutes a pass and was stopped after four. The sizes belong
+# before detailed routing.
 # The scratch router runs six passes at the top: with two, the split net of r_data[383] on route 9
 # kept an M4 spacing fault against u_slice1 at the foot of channel 12; with six it left none there.
 TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=12 \

@@ -118,6 +118,27 @@ drivers; the scan inputs of ``u_slice7`` stayed at 304 to 315 ps with
 the strongest size, since the wire up the channel sets their slew. It was
 stopped before routing, and the rule was not kept.
 
+A fifth try (variant ``r9g``, from the same routed database, after the
+sign-off of ``r9e``) took the drivers of the slices' scan inputs over
+120 ps at SS each to the first size that meets the limit or else to the
+size with the least slew (``eco_repair_block_input_slew``)::
+
+    [INFO FLW-9845] ECO: input334 from BUFx2_ASAP7_75t_L to BUFx24_ASAP7_75t_L, u_slice7/scan_in[3] from 315.1 to 217.4 ps at SS
+    [INFO FLW-9845] ECO: input324 from BUFx2_ASAP7_75t_L to BUFx24_ASAP7_75t_L, u_slice5/scan_in[2] from 288.9 to 188.2 ps at SS
+    [INFO FLW-9849] ECO: 32 block input pins matched, 16 drivers over 120 ps at SS, 16 upsized
+    [INFO FLW-9830] ECO: 1 cells added and 16 resized, wires of 33 of their 34 nets destroyed
+    [INFO FLW-9862] ECO wires: 34 nets rerouted in a window of 356.5 x 133.5 um at (98.3 12.8)
+
+The 16 pins went from 164 to 315 ps to 115 to 217 ps, with the top's own
+figures unchanged on estimates (setup +11.7 ps, hold +5.6 ps). The
+scratch copy of that window, most of the strip, held 7,277 router
+markers after the first pass and 5,961 after the fourth, some 15 minutes
+a pass, most of them where the crop cut held wiring; the run was stopped
+there for the session's time, before its count of markers on the
+rerouted nets, and has no sign-off. The procedure stays in the ECO
+script, not set for the top: the sizes belong before detailed routing,
+where the router routes those nets with the rest.
+
 Sign-off
 --------
 

@@ -321,6 +321,81 @@ proc eco_repair_slew {margin} {
   }
 }
 
+# SLICE INPUTS
+
+# A hardened block's timing view gives each input a scalar setup and hold figure, taken with the
+# constraint set's BUFx2 at the pin, so the top's own timing does not see the slew with which a
+# top net reaches the pin, although the block's first cells slow down with it. On route 9 of the
+# top the scan inputs of the upper slices arrived at 285 to 315 ps at SS after some 100 um of wire
+# up a channel, and flat timing missed setup behind them by up to 26.2 ps. Their drivers stand at
+# the channel's foot, and no size brings the pins under 120 ps (BUFx24: 165 to 217 ps), so each
+# driver of a block input pin that matches ECO_BLOCK_INPUT_PINS and is over the limit at SS takes
+# the first size that meets it or else the size that gives the least slew. No buffer is added,
+# since the pins stand at the channels.
+proc eco_upsize_least_slew {inst pin_names limit corner} {
+  set original [$inst getMaster]
+  set best_master $original
+  set best_slew [eco_max_slew $pin_names $corner]
+  set start $best_slew
+  foreach name [eco_stronger [$original getName]] {
+    set master [[ord::get_db] findMaster $name]
+    $inst swapMaster $master
+    set slew [eco_max_slew $pin_names $corner]
+    if {$slew < $best_slew} {
+      set best_slew $slew
+      set best_master $master
+    }
+    if {$slew <= $limit} break
+  }
+  $inst swapMaster $best_master
+  if {$best_master ne $original} {
+    utl::info FLW 9845 [format "ECO: %s from %s to %s, %s from %.1f to %.1f ps at SS" [$inst getName] \
+      [$original getName] [$best_master getName] [join $pin_names {, }] $start $best_slew]
+    return 1
+  }
+  return 0
+}
+
+proc eco_repair_block_input_slew {patterns limit} {
+  if {![eco_has_corner slow]} {
+    utl::error FLW 9846 "ECO: block input slews need the slow corner"
+  }
+  set block [ord::get_db_block]
+  set by_driver {}
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set wanted 0
+      foreach pattern $patterns {
+        if {[string match $pattern $pin_name]} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} continue
+      incr matched
+      if {[eco_pin_slew [eco_pin $pin_name] slow] <= $limit} continue
+      set driver [eco_driver [eco_pin $pin_name]]
+      if {$driver eq "" || [get_cells -quiet -of_objects $driver] eq ""} {
+        utl::error FLW 9847 "ECO: block input $pin_name has no cell driver"
+      }
+      dict lappend by_driver [get_full_name $driver] $pin_name
+    }
+  }
+  if {$matched == 0} {
+    utl::error FLW 9848 "ECO: no block input pin matches $patterns"
+  }
+  set upsized 0
+  dict for {driver_name pin_names} $by_driver {
+    set inst [sta::sta_to_db_inst [[eco_pin $driver_name] instance]]
+    incr upsized [eco_upsize_least_slew $inst $pin_names $limit slow]
+  }
+  utl::info FLW 9849 [format "ECO: %d block input pins matched, %d drivers over %.0f ps at SS, %d upsized" \
+    $matched [dict size $by_driver] $limit $upsized]
+}
+
 # The loads over the limit that no driver size mends are handed to a new BUFx8 at their centre,
 # the driver keeping the rest: on the slice rebuilt at commit 50e39e6 the 16 far loads of a
 # BUFx10's 98-load net stayed at 320.8 to 326.5 ps at FF with its strongest size, and the flow's

@@ -29,6 +29,9 @@ set snapshot [eco_snapshot]
 # takes the slowest buffer.
 eco_repair_hold $::env(ECO_BUFFER_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) BUFx2_ASAP7_75t_R 4
 eco_repair_slew $::env(ECO_SLEW_MARGIN)
+if {[info exists ::env(ECO_BLOCK_INPUT_PINS)]} {
+  eco_repair_block_input_slew $::env(ECO_BLOCK_INPUT_PINS) $::env(ECO_BLOCK_INPUT_SLEW)
+}
 eco_repair_clock_slew $::env(ECO_CLOCK_SLEW_LIMIT) [expr {$::env(ECO_CLOCK_SLEW_LIMIT) - 5.0}]
 eco_figures "after repairs, new nets unrouted"
 
