@@ -129,7 +129,7 @@ size with the least slew (``eco_repair_block_input_slew``)::
     [INFO FLW-9830] ECO: 1 cells added and 16 resized, wires of 33 of their 34 nets destroyed
     [INFO FLW-9862] ECO wires: 34 nets rerouted in a window of 356.5 x 133.5 um at (98.3 12.8)
 
-The 16 pins went from 164 to 315 ps to 115 to 217 ps, with the top's own
+The 16 pins went from 164-315 ps to 115-217 ps, with the top's own
 figures unchanged on estimates (setup +11.7 ps, hold +5.6 ps). The
 scratch copy of that window, most of the strip, held 7,277 router
 markers after the first pass and 5,961 after the fourth, some 15 minutes

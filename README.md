@@ -209,10 +209,12 @@ scan-flush reset-four-state idle-power`; `self-test` and
   some 120 ps. No driver size at the channel's foot mends that slew (run
   record rop_top route 9, ECO, fourth try): each net's last driver already
   stands at the channel's foot, and some 100 um of wire up the channel,
-  on M2 to M5, sets the slew. Next, to be judged at global route: the
-  upper vertical layers or double width for these 16 nets in the
-  channels, and a slew limit on the slice's input pins in the top's own
-  constraints. Hold (+5.6 ps at FF) and shift mode pass.
+  on M2 to M5, sets the slew; BUFx24 drivers take 60 to 110 ps off it
+  (115 to 217 ps), but an ECO that sized them could not reroute their
+  nets within the session (variant `r9g`). Next, before detailed routing:
+  those driver sizes, and the upper vertical layers or double width for
+  these 16 nets in the channels, judged at global route. Hold (+5.6 ps at
+  FF) and shift mode pass.
 - The rebudget from route 9's flat run, in which core skew holds, is
   recorded in `doc/budgets.rst` and not adopted: with the 30 ps margin it
   gives the top, it leaves the slice negative slack in all seven of its
