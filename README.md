@@ -209,7 +209,7 @@ scan-flush reset-four-state idle-power`; `self-test` and
   some 120 ps. No driver size at the channel's foot mends that slew (run
   record rop_top route 9, ECO, fourth try): each net's last driver already
   stands at the channel's foot, and some 100 um of wire up the channel,
-  on M2 to M5, sets the slew; BUFx24 drivers take 60 to 110 ps off it
+  on M2 to M5, sets the slew; stronger drivers take up to 110 ps off it
   (115 to 217 ps), but an ECO that sized them could not reroute their
   nets within the session (variant `r9g`). Next, before detailed routing:
   those driver sizes, and the upper vertical layers or double width for
