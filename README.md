@@ -165,7 +165,8 @@ minutes, exit status 0 (with the locked limits compared); on a clean
 checkout of 257d19e (route 9's ECO fixes) on 4 cores beside two sign-off
 runs, 55 minutes, exit status 0; on a clean checkout of 2f1f405 (route
 9's records and the idle-power script) on 6 cores beside a sign-off run
-and an ECO, 51 minutes, exit status 0.
+and an ECO, 51 minutes, exit status 0; on a clean checkout of 6efe8f3
+(the last change to the flow) on 12 cores, 45 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
