@@ -83,15 +83,21 @@ final: place
 # Hold buffers need the detailed router again, whose first pass alone took 31 minutes on the
 # routed top of route 6 with 4 threads, so they mend only hold below ECO_BUFFER_HOLD_MARGIN; the
 # flavour swaps keep the full margin.
-# eco_repair_block_input_slew (ECO_BLOCK_INPUT_PINS, ECO_BLOCK_INPUT_SLEW) upsizes the drivers of
-# slice input pins over a slew limit. It is not set here: on route 9 (variant r9g) it upsized the
-# 16 drivers of the upper slices' scan inputs, but the scratch reroute of their 34 nets in a
-# window of 356 x 134 um took some 15 minutes a pass and was stopped after four. The sizes belong
-# before detailed routing.
+# eco_repair_block_input_slew (ECO_BLOCK_INPUT_PINS, ECO_BLOCK_INPUT_SLEW, ECO_BLOCK_INPUT_LARGEST)
+# upsizes the drivers of slice input pins over a slew limit. The slices' timing views take no
+# input slew, and on route 9 flat timing missed setup by up to 26.2 ps behind the scan inputs of
+# the upper slices, which reach their pins at 215 to 315 ps after the wire up the channels; with
+# their 16 drivers at BUFx12 on the same wires, flat timing on route 9's sign-off parasitics put
+# them above +11 ps. The lower slices' scan inputs stay under the 120 ps limit (75 ps at most).
+# The setup margin of 24 ps covers two offsets seen on route 9 at its worst path, axi_wready into
+# the AXI master's output gate: sign-off read it at +3.9 ps where the ECO saw no path under
+# +11.7 ps, and flat timing read it 11.9 ps below sign-off, since its port reference, the mean
+# clock arrival at all registers of the unit, falls later than the mean of the top's own.
 # The scratch router runs six passes at the top: with two, the split net of r_data[383] on route 9
 # kept an M4 spacing fault against u_slice1 at the foot of channel 12; with six it left none there.
-TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=12 \
+TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=24 ECO_HOLD_MARGIN=12 \
   ECO_BUFFER_HOLD_MARGIN=0 ECO_ROUTE_SCRATCH=1 ECO_WIRES_END_ITERATION=6 \
+  ECO_BLOCK_INPUT_PINS='u_slice*/scan_in*' ECO_BLOCK_INPUT_SLEW=120 ECO_BLOCK_INPUT_LARGEST=12 \
   ECO_CLOCK_TRIM=$(PROJECT_DIR)/flow/rop_top/clock_trim.tcl ECO_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=60
 # The typical corner times the clock slew; the platform's typical Liberty is named in the flow's
 # own make, hence the doubled dollar

@@ -331,13 +331,23 @@ proc eco_repair_slew {margin} {
 # the channel's foot, and no size brings the pins under 120 ps (BUFx24: 165 to 217 ps), so each
 # driver of a block input pin that matches ECO_BLOCK_INPUT_PINS and is over the limit at SS takes
 # the first size that meets it or else the size that gives the least slew. No buffer is added,
-# since the pins stand at the channels.
+# since the pins stand at the channels. ECO_BLOCK_INPUT_LARGEST caps the drive strength tried: on
+# route 9 the sizes above BUFx12 took at most 8 ps more off these pins' slew, for twice the width,
+# and the wider a cell, the further it moves when it is legalized.
 proc eco_upsize_least_slew {inst pin_names limit corner} {
   set original [$inst getMaster]
   set best_master $original
   set best_slew [eco_max_slew $pin_names $corner]
   set start $best_slew
+  set largest 0
+  if {[info exists ::env(ECO_BLOCK_INPUT_LARGEST)] && $::env(ECO_BLOCK_INPUT_LARGEST) ne ""} {
+    set largest $::env(ECO_BLOCK_INPUT_LARGEST)
+  }
   foreach name [eco_stronger [$original getName]] {
+    if {$largest > 0 && [regexp {x(\d+)(?:p(\d+))?f?_ASAP7} $name -> whole fraction]
+        && $whole + ($fraction eq "" ? 0 : "0.$fraction") > $largest} {
+      break
+    }
     set master [[ord::get_db] findMaster $name]
     $inst swapMaster $master
     set slew [eco_max_slew $pin_names $corner]

@@ -286,27 +286,54 @@ proc eco_wires_steps_box {steps} {
 }
 
 # Cells, nets and power shapes that do not reach the window are taken out of the scratch copy.
-# What reaches it stays whole, so that no cut end makes a fault of its own.
+# What reaches it stays whole, so that no cut end makes a fault of its own: a held net keeps the
+# cells on its pins too, else its wire ends on bare vias at its far pins. On the scratch copy of
+# route 9's fifth ECO try (34 nets, a window of 356 x 134 um), the router's first pass had found
+# 4,370 faults at 60% of its work with those cells taken out, and 495 with them kept.
 proc eco_wires_crop {window keep wires} {
   set block [ord::get_db_block]
-  set cells 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![eco_wires_overlaps $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-      odb::dbInst_destroy $inst
-      incr cells
+
+  # A held net without a wire would be routed, so it goes too
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {$name in $keep} {
+      dict set held $name 1
+      continue
+    }
+    if {[dict exists $wires $name]} {
+      set box [eco_wires_steps_box [dict get $wires $name]]
+      if {$box ne "" && [eco_wires_overlaps $window {*}$box]} {
+        dict set held $name 1
+      }
     }
   }
 
-  # A held net without a wire would be routed, so it goes too
+  set cells 0
+  set far 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[eco_wires_overlaps $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    set on_held 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [dict exists $held [$net getName]]} {
+        set on_held 1
+        break
+      }
+    }
+    if {$on_held} {
+      incr far
+      continue
+    }
+    odb::dbInst_destroy $inst
+    incr cells
+  }
+
   set nets 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $keep} continue
-    set name [$net getName]
-    if {[dict exists $wires $name]} {
-      set box [eco_wires_steps_box [dict get $wires $name]]
-      if {$box ne "" && [eco_wires_overlaps $window {*}$box]} continue
-    }
+    if {[$net isSpecial] || [dict exists $held [$net getName]]} continue
     odb::dbNet_destroy $net
     incr nets
   }
@@ -323,7 +350,7 @@ proc eco_wires_crop {window keep wires} {
       }
     }
   }
-  utl::info FLW 9854 "ECO wires: scratch copy without $cells cells, $nets nets and $shapes power shapes outside the window"
+  utl::info FLW 9854 "ECO wires: scratch copy without $cells cells, $nets nets and $shapes power shapes outside the window; $far cells outside it kept on held nets"
 }
 
 # Rules that widen no layer are taken off the held nets in the scratch copy, which brings their
