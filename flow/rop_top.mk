@@ -89,13 +89,16 @@ final: place
 # the upper slices, which reach their pins at 215 to 315 ps after the wire up the channels; with
 # their 16 drivers at BUFx12 on the same wires, flat timing on route 9's sign-off parasitics put
 # them above +11 ps. The lower slices' scan inputs stay under the 120 ps limit (75 ps at most).
-# The setup margin of 24 ps covers two offsets seen on route 9 at its worst path, axi_wready into
-# the AXI master's output gate: sign-off read it at +3.9 ps where the ECO saw no path under
-# +11.7 ps, and flat timing read it 11.9 ps below sign-off, since its port reference, the mean
-# clock arrival at all registers of the unit, falls later than the mean of the top's own.
+# Paths from input ports keep 56 ps in the ECO's own timing (ECO_INPUT_SETUP_MARGIN), the other
+# paths 8 ps. On route 9 the worst input path, axi_wready into the AXI master's output gate, read
+# +25.7 ps in the ECO and +5.3 ps at sign-off (variant r9h), and +3.9 ps at sign-off and -8.0 ps
+# in flat timing (r9e): its budget counts from the register nearest the mean clock arrival, which
+# the ECO's session, with three corners and without the slices, finds 20.5 ps earlier than
+# sign-off's, one corner a session, and flat timing, with the slices' registers, 11.9 ps later
+# still. The 56 ps are the 8 ps of the other paths, those two offsets and 15 ps to spare.
 # The scratch router runs six passes at the top: with two, the split net of r_data[383] on route 9
 # kept an M4 spacing fault against u_slice1 at the foot of channel 12; with six it left none there.
-TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=24 ECO_HOLD_MARGIN=12 \
+TOP_ECO_ENV = ECO_SDC=$(PROJECT_DIR)/constraints/rop_top_func.sdc ECO_SETUP_MARGIN=8 ECO_INPUT_SETUP_MARGIN=56 ECO_HOLD_MARGIN=12 \
   ECO_BUFFER_HOLD_MARGIN=0 ECO_ROUTE_SCRATCH=1 ECO_WIRES_END_ITERATION=6 \
   ECO_BLOCK_INPUT_PINS='u_slice*/scan_in*' ECO_BLOCK_INPUT_SLEW=120 ECO_BLOCK_INPUT_LARGEST=12 \
   ECO_CLOCK_TRIM=$(PROJECT_DIR)/flow/rop_top/clock_trim.tcl ECO_SLEW_MARGIN=10 ECO_CLOCK_SLEW_LIMIT=60

@@ -44,8 +44,8 @@ if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM) ne ""} {
 }
 
 # Cells on the worst path take the SLVT flavour, one path at a time
-proc eco_swap_worst {margin} {
-  set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+proc eco_swap_worst {margin args} {
+  set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args] 0]
   if {$end eq "" || [get_property $end slack] >= $margin} {
     return 0
   }
@@ -78,6 +78,21 @@ for {set round 0} {$round < 200} {incr round} {
   incr swaps $count
 }
 utl::info FLW 9804 "ECO: $swaps cells swapped to SLVT in $round rounds"
+
+# With ECO_INPUT_SETUP_MARGIN, paths from input ports keep a margin of their own. Their budgets
+# count from the register nearest the mean clock arrival, and that register is not the same in
+# every session: this one loads three corners and leaves the slices out, sign-off times one
+# corner a session, and flat timing counts the slices' registers too.
+if {[info exists ::env(ECO_INPUT_SETUP_MARGIN)] && $::env(ECO_INPUT_SETUP_MARGIN) ne ""} {
+  set input_swaps 0
+  for {set round 0} {$round < 200} {incr round} {
+    set count [eco_swap_worst $::env(ECO_INPUT_SETUP_MARGIN) -from [all_inputs]]
+    if {$count == 0} break
+    incr input_swaps $count
+  }
+  utl::info FLW 9808 "ECO: $input_swaps cells on paths from input ports swapped to SLVT in $round rounds"
+  incr swaps $input_swaps
+}
 
 # With ECO_HOLD_MARGIN, the cells on each hold path below that margin, worst path first, then
 # take a slower flavour (SLVT to LVT, LVT to RVT), one cell at a time, where the path gains and
