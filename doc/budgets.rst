@@ -203,7 +203,7 @@ Record
 Run
 ~~~
 
-Flat sessions func_FF, func_SS of 2026-12-26 21:08 UTC, with extracted parasitics, on build/signoff_r9e/layout/final.v, build/signoff/rop_slice/layout/final.v, build/signoff_r9e/parasitics/SS.spef, build/signoff/rop_slice/parasitics/SS.spef.
+Flat sessions func_FF, func_SS of 2026-12-27 05:19 UTC, with extracted parasitics, on build/signoff_r9i/layout/final.v, build/signoff/rop_slice/layout/final.v, build/signoff_r9i/parasitics/SS.spef, build/signoff/rop_slice/parasitics/SS.spef.
 The margin is 30 ps.
 
 Budgets by group
@@ -235,7 +235,7 @@ Budgets by group
      - -60 / 340
    * - Resolve link
      - 0 / 400
-     - +469
+     - +470
      - u_slice5, SS
      - -30
      - u_slice3, SS, r_data[8]
@@ -263,11 +263,11 @@ Budgets by group
      - -50 / 460
    * - Scan, func mode
      - 0 / 400
-     - +689
-     - u_slice7, SS, scan_in[3]
-     - +11
+     - +654
+     - u_slice6, SS, scan_in[0]
+     - +10
      - u_slice3, FF, scan_in[3]
-     - -20 / 720
+     - -20 / 690
    * - Scan, shift mode
      - 0 / 2500
      - not timed
@@ -313,13 +313,13 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - -9
    * - Resolve link
      - First
-     - -69
+     - -70
      - -30
      - +293
      - +19
    * - Resolve link
      - New
-     - +31
+     - +30
      - +40
      - +193
      - -51
@@ -361,15 +361,15 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - -2
    * - Scan, func mode
      - First
-     - -289
-     - +11
-     - +248
+     - -254
+     - +10
+     - +260
      - +14
    * - Scan, func mode
      - New
-     - +31
-     - +31
-     - -72
+     - +36
+     - +30
+     - -30
      - -6
 
 The slice's own side of the window, the budget at which the slice's worst path through the group has zero slack:
@@ -410,7 +410,7 @@ The slice's own side of the window, the budget at which the slice's worst path t
    * - Resolve link
      - hold
      - -19
-     - u_slice1, FF, r_data[15]
+     - u_slice1, FF, r_data[4]
      - r_data
    * - Resolve ready
      - setup
@@ -444,7 +444,7 @@ The slice's own side of the window, the budget at which the slice's worst path t
      - busy
    * - Scan, func mode
      - setup
-     - +648
+     - +660
      - u_slice5, SS, scan_in[2]
      - scan_in
    * - Scan, func mode
@@ -475,7 +475,7 @@ Inputs, arrival at the slice pin:
      - u_slice1, FF
    * - ``q_data``
      - func
-     - +445
+     - +444
      - u_slice6, SS, q_data[2]
      - +4
      - u_slice3, FF, q_data[113]
@@ -493,9 +493,9 @@ Inputs, arrival at the slice pin:
      - u_slice3, FF
    * - ``scan_in``
      - func
-     - +689
-     - u_slice7, SS, scan_in[3]
-     - +11
+     - +654
+     - u_slice6, SS, scan_in[0]
+     - +10
      - u_slice3, FF, scan_in[3]
 
 Outputs, required time at the slice pin:
@@ -517,14 +517,14 @@ Outputs, required time at the slice pin:
      - u_slice1, FF
    * - ``r_valid``
      - func
-     - +446
+     - +445
      - u_slice5, SS
      - +15
      - u_slice1, FF
    * - ``r_data``
      - func
-     - +588
-     - u_slice5, SS, r_data[34]
+     - +573
+     - u_slice5, SS, r_data[63]
      - +38
      - u_slice3, SS, r_data[8]
    * - ``busy``
@@ -535,7 +535,7 @@ Outputs, required time at the slice pin:
      - u_slice1, FF
    * - ``scan_out``
      - func
-     - +328
+     - +331
      - u_slice5, SS, scan_out[2]
      - -28
      - u_slice2, FF, scan_out[3]
@@ -558,7 +558,7 @@ Slew at the slice's cells on the port nets and total load on its output drivers,
    * - Credit
      - 127
      - u_slice4, SS
-     - 36.9
+     - 36.8
      - u_slice4, FF
    * - Resolve link
      - 144
@@ -578,12 +578,12 @@ Slew at the slice's cells on the port nets and total load on its output drivers,
    * - Busy
      - 29
      - u_slice4, SS
-     - 29.3
+     - 29.2
      - u_slice4, FF
    * - Scan, func mode
-     - 315
-     - u_slice7, SS, scan_in[3]
-     - 34.6
+     - 242
+     - u_slice6, SS, scan_in[0]
+     - 33.5
      - u_slice7, FF, scan_out[2]
 
 Ports with no timed path in their mode:
@@ -597,19 +597,28 @@ No shift session was usable, so the scan chains in shift mode are not measured.
 Status
 ------
 
-The record above comes from the flat run on route 9 of the top (run
-record rop_top route 9), signed off by sign-off at both levels, in which
-core skew holds (91.2 ps at SS, 80.0 ps at FF) and flat hold passes
-(+5.6 ps at FF). Flat setup still misses by 26.2 ps at the scan inputs of
-the upper slices, which is why the top's latest figure of the scan group
-(+689 ps) passes the slice's setup limit there.
+The record above comes from the flat run on route 9 of the top after its
+second ECO (variant ``r9i``, run record rop_top route 9, second ECO),
+signed off by sign-off at both levels, in which flat timing passes in
+both modes at SS and FF (setup +11.1 ps at SS, hold +5.6 ps at FF) and
+core skew holds (91.2 ps at SS, 79.9 ps at FF). The record from the same
+route before that ECO (variant ``r9e``, flat setup -26.2 ps) is replaced
+here; its new budgets were the same but for the scan group (-20 / 720,
+set by +689 ps at ``u_slice7``), and outside that group its figures moved by 15 ps at most.
+
+Under the first budget, which the slice constraint set and both levels'
+sign-off use, the top takes more than the budget on five groups (setup
+of the quad link by 48 ps, of the resolve link by 70 ps and of the scan
+inputs in the functional mode by 254 ps; hold of the credit by 21 ps and
+of ``busy`` by 17 ps), and the slice's own side covers each of them, as
+flat timing shows.
 
 The new budget is not adopted. With the 30 ps margin that it keeps for the
 top, it leaves the slice negative slack in all seven groups: hold
-of the resolve link -50.8 ps (``u_slice1``, FF), setup of the scan inputs
--71.6 ps (``u_slice5``, SS), setup of the resolve ready -13.5 ps and of
+of the resolve link -50.9 ps (``u_slice1``, FF), setup of the scan inputs
+-30.4 ps (``u_slice5``, SS), setup of the resolve ready -13.5 ps and of
 the reset -4.3 ps, hold of the quad link -12.5 ps, of the credit -9.1 ps,
-of the scan inputs -6.0 ps and of ``busy`` -2.2 ps. The routed slice of
+of the scan inputs -5.9 ps and of ``busy`` -2.2 ps. The routed slice of
 route 3 would fail its own sign-off under it, so adopting it means a new
 slice layout under the new port delays, its views and another top route
 on them, which have not been run. The first budget stays in the slice

@@ -10,11 +10,11 @@ eight ``rop_slice`` partitions. Its ports and registers are specified in the
 Velar-ROP interface specification.
 
 ``rop_slice`` is signed off. ``rop_top``'s last route (run record rop_top
-route 9, flow variant ``r9e``) ends its whole sign-off in SIGNOFF PASS,
-and core skew across both levels holds (91.2 ps at SS), but flat timing
-across both levels still misses setup by 26.2 ps at SS at the scan inputs
-of the four upper slices in the functional mode. Figures marked "route 9"
-below come from that route and its sign-off run; figures marked "route 8"
+route 9, after its second ECO, flow variant ``r9i``) ends its whole
+sign-off in SIGNOFF PASS, flat timing across both levels passes in both
+modes at SS and FF, and core skew across both levels holds (91.2 ps at
+SS). Figures marked "route 9" below come from that route and its sign-off
+run (``r9i`` where the two ECOs differ); figures marked "route 8"
 and "route 7" come from the routes before it, with the same floorplan,
 pins and scan chains, where route 9 gave no figure. Figures marked "route 6" come from
 the route before it, on the same floorplan, pins and scan chains. Figures that
@@ -153,7 +153,7 @@ Route 9's tree aims the top's registers at the slices' mean register
 arrival. Measured flat across both levels on route 9 at SS, the slices'
 registers see ``clk`` between 484.0 and 650.2 ps and the top's between
 496.1 and 615.9 ps, so core skew is 91.2 ps against the specification's
-100 ps (80.0 ps at FF). The top's port registers lie within 24.7 ps of
+100 ps (79.9 ps at FF). The top's port registers lie within 29.4 ps of
 their mean.
 
 ``ring_clk`` has no phase or frequency relation to ``clk``. Every crossing
@@ -240,7 +240,19 @@ setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
 ``frag_ready`` comes straight from a register, and the AXI outputs come from
 a register stage at the east edge. ``test_mode`` and ``scan_en`` are static
 in every mode and have no budget. Setup of route 9 is met at every corner
-(+3.9 ps at SS), and hold at FF (+5.6 ps).
+(+11.7 ps at SS), and hold at FF (+5.6 ps).
+
+The budgets count from the register nearest the mean clock arrival, which
+the sign-off command's SDC helper picks in each timing session. That
+register depends on what the session holds: on route 9 flat timing, with
+the slices' registers in the mean, took one 11.9 ps later than sign-off
+at the top, with the slices as blocks, and the flow's own session, with
+three corners loaded and the slices left out, one 20.5 ps earlier than
+sign-off. The top's ECO keeps 56 ps on
+paths from input ports in its own session, so that the worst of them,
+``axi_wready`` into the AXI master's output gate, also passes in flat
+timing. An integrator who times the unit flat should expect the input
+budgets to count from that later reference.
 
 Test
 ----
@@ -359,14 +371,17 @@ neighbours keep the constraint set's terms.
 
 The budgets count from the mean clock arrival at the slice's registers. The
 rebudget from flat timing is recorded in the Velar-ROP slice port budgets
-note and not adopted. Flat timing of route 9 passes hold everywhere
-(+5.6 ps at FF, +8.5 ps out of the slices) and setup across the boundary
-(+24.5 ps into the slices, +171.1 ps out of them), but misses setup by
-26.2 ps at SS behind the scan inputs of the upper slices: the slice's
-views give each input a scalar setup figure taken with a BUFx2 at the
-pin, and those nets reach the pins at 215 to 315 ps of slew up the
-channels. An integrator who drives the slice's inputs through long wires
-should allow for that.
+note and not adopted. Flat timing of route 9 after its second ECO passes
+in both modes at SS and FF: setup +11.1 ps at SS, hold +5.6 ps at FF,
+across the boundary setup +24.9 ps into the slices and +171.1 ps out of
+them, hold +8.7 ps out of them at FF. The slice's views give each input a
+scalar setup figure taken with a BUFx2 at the pin, so a slice input
+reached through a long wire is slower than the views say: the scan inputs
+of the upper slices reach their pins at 115 to 224 ps of slew up the
+channels from BUFx12 drivers at the channels' feet (215 to 315 ps behind
+the BUFx2 that route 9's first ECO left, when flat setup missed by
+26.2 ps there). An integrator who drives the slice's inputs through long
+wires should allow for that.
 
 Hand-off views
 --------------

@@ -127,6 +127,32 @@ Listed misses
   sign-off times them.
 - Six mutants survive the bench (Velar-ROP verification, Mutants).
 
+Route 9 after its second ECO
+----------------------------
+
+After release 1.0 the top's ECO stage was changed (commits bbecc02 and
+cffd302: the upper slices' scan input drivers upsized to BUFx12, 56 ps
+kept on paths from input ports, the scratch copy of the rerouted nets
+keeping the cells on held nets) and run again on route 9's routed
+database before its first ECO (variant ``r9i``, run record rop_top route
+9, second ECO). ``signoff run signoff/rop_top.toml -D variant=r9i
+--record``::
+
+    SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +11.7 ps at SS, hold +5.6 ps at FF, IR drop 1.37% (VDD) and 1.46%
+(VSS), port skew 29.4 ps, clock slew 56.4 ps at TT, 199.58 mW; its
+figures replace ``r9e``'s in ``runs/signoff.csv``.
+
+On ``r9i``'s sign-off netlist and parasitics, flat timing passes in both
+modes at SS and FF (setup +11.1 ps at SS, hold +5.6 ps at FF), which
+closes the first listed miss above; core skew is 91.2 ps at SS and
+79.9 ps at FF, SLVT 13.17%, the scan flush and the four-state reset pass,
+and idle power is 5.45% of sustained. The rebudget from this flat run
+replaces ``r9e``'s in the budget record and is still not adopted.
+The release bars and the hand-off views have not been run on ``r9i`` as
+of this record, so release 1.0 stays as given above.
+
 How the release was built
 -------------------------
 

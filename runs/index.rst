@@ -325,13 +325,37 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers, 0 shorts
      - 58.2% (cell area 4,663.0 um2, route 2: 4,662.8)
    * - rop_top route 9 (``make signoff``'s chain from a clean checkout; tree 18 ps earlier, hold margin on slice outputs; ECO'd as ``r9e``)
-     - signed off: SIGNOFF PASS, 29 checks; core skew 91.2 ps at SS; flat setup -26.2 ps at 7 scan inputs of the upper slices (ECO tries on ``base``: scratch reroute of 242 stripped nets failed, then sign-off's routing check failed on one M4 spacing fault; ``r9f``'s input-slew upsizing stopped before routing)
+     - signed off: SIGNOFF PASS, 29 checks; core skew 91.2 ps at SS; flat setup -26.2 ps at 7 endpoints, 6 scan inputs of the upper slices and ``axi_wready`` (ECO tries on ``base``: scratch reroute of 242 stripped nets failed, then sign-off's routing check failed on one M4 spacing fault; ``r9f``'s input-slew upsizing stopped before routing)
      - +3.9 ps (sign-off; +11.7 ps in the flow's report before the ECO)
      - 0
      - +5.6 ps
      - 0
      - 0 router violations, 0 DRC markers, LVS clean
      - cell area 4,545.61 um2 (top's own cells)
+   * - rop_top route 9, second ECO ``r9h`` (the upper slices' 16 scan input drivers to BUFx12f/BUFx4, setup margin 24 ps, scratch copy keeps the cells of held nets)
+     - ECO on route 9's routed database (34 nets rerouted, 0 faults on them), GDS; whole sign-off with ``--record``: SIGNOFF PASS, 29 passed; flat setup -11.2 ps at ``axi_wready`` alone, the scan inputs passing
+     - +5.3 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - cell area 4,548.48 um2
+   * - rop_top route 9, second ECO ``r9i`` (as ``r9h``, with 56 ps kept on input paths and 8 ps on the others)
+     - ECO on route 9's routed database, GDS; whole sign-off with ``--record``: SIGNOFF PASS, 29 passed; flat timing passes in both modes (setup +11.1 ps at SS, hold +5.6 ps at FF), core skew 91.2 ps at SS
+     - +11.7 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - cell area 4,548.48 um2
+   * - clean checkout of bbecc02, ``make signoff NUM_CORES=8``
+     - the slice rebuilt and signed off (SIGNOFF PASS, 29 passed, 21 of 21 recorded figures matched); the top through global route, then stopped: with 8 threads its placement left route 9's (14 threads)
+     - slice +11.6 ps; top +10.2 ps at global route (route 9: -3.4 ps)
+     - 0
+     - slice +12.1 ps
+     - top 0
+     - slice 0 router violations, 0 DRC markers
+     - slice 58.2%
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

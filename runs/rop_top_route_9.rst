@@ -200,10 +200,13 @@ reset-four-state idle-power``, with ``TOP_NETLIST``, ``TOP_SPEF``,
      - 80.0 ps
      - 82.3 ps
    * - Flat timing, func SS setup
-     - **-26.2 ps at 7 endpoints**, each the first scan register behind a
+     - **-26.2 ps at 7 endpoints**, six the first scan register behind a
        scan input of an upper slice: ``scan_in[22]`` into ``u_slice5``
        -26.2 ps, ``[26]`` into ``u_slice6`` -24.9 ps, ``[31]`` into
-       ``u_slice7`` -18.0 ps, ``[19]`` into ``u_slice4`` -3.1 ps
+       ``u_slice7`` -18.0 ps, ``[19]`` into ``u_slice4`` -3.1 ps,
+       ``[27]`` -2.6 ps, ``[28]`` -1.6 ps; the seventh ``axi_wready``
+       into the AXI master's output gate, -8.0 ps (listed in run record
+       rop_top route 9, second ECO, which closes all seven)
      - -23.9 ps at 4 endpoints
    * - Flat timing, func FF hold
      - +5.6 ps

@@ -9,12 +9,12 @@ copies of one hardened slice partition (`rop_slice`, two blend lanes and four
 128x64 SRAMs each) and a top level (`rop_top`) that holds the fragment input,
 the distributor, the register ring and the write-out.
 
-![rop_top, routed](runs/rop_top_route_9.png)
+![rop_top, routed](runs/rop_top_route_9_eco2.png)
 
 The picture is the assembled top as routed in run rop_top route 9, after
-its ECO: the eight slices in two rows of four, the strip of top logic
-along the south edge, the three channels between the lower slices and
-the row gap, with no cell in them.
+its second ECO (variant `r9i`): the eight slices in two rows of four, the
+strip of top logic along the south edge, the three channels between the
+lower slices and the row gap, with no cell in them.
 
 ## Status
 
@@ -23,59 +23,62 @@ SIGNOFF PASS on the routed slice after its ECO (28 checks passed, the lock
 among them, the rest not applicable), and its figures stand in
 `runs/signoff.csv` (run record rop_slice route 3, the slice rebuilt from a
 clean checkout, whose first sign-off failed on 16 pins over the slew limit
-at FF until the ECO stage mended them).
+at FF until the ECO stage mended them). `make signoff NUM_CORES=8` from a
+clean checkout of commit bbecc02 rebuilt it with the same figures: its
+sign-off ended in SIGNOFF PASS with all 21 recorded figures matched.
 
-`rop_top` is **signed off by sign-off, with one of the project's own
-checks open**. Route 9 (run record rop_top route 9), built by `make
-signoff`'s chain from a clean checkout on rop_slice route 3, ends its
-whole sign-off run with `--record` on its ECO'd database (variant `r9e`)
-in SIGNOFF PASS: 29 checks pass, among them slack (setup +3.9 ps, hold
-+5.6 ps), electrical, clocks, ir (1.37% and 1.46%), routing, drc and lvs.
-Routes 7 and 8 passed the same way.
+`rop_top` is **signed off**, and so is flat timing across both levels.
+Route 9 (run record rop_top route 9), built by `make signoff`'s chain
+from a clean checkout on rop_slice route 3, was signed off after its
+first ECO (variant `r9e`, setup +3.9 ps, hold +5.6 ps), but flat timing
+then missed setup by 26.2 ps at seven endpoints: six scan inputs of the
+upper slices, whose nets reach the pins at 215 to 315 ps of slew up the
+channels where the slices' timing views take no slew, and `axi_wready`,
+whose budget counts from a later reference register in the flat run.
+The ECO stage now upsizes those scan inputs' 16 drivers and keeps a
+margin of its own on input paths; run on the same routed database
+(variant `r9i`, run record rop_top route 9, second ECO), it ends its
+whole sign-off run with `--record` in SIGNOFF PASS: 29 checks pass, among them slack (setup +11.7 ps, hold +5.6 ps), electrical, clocks, ir (1.37% and 1.46%), routing, drc and lvs.
+Flat timing on `r9i` passes in both modes at SS and FF (setup +11.1 ps
+at SS, hold +5.6 ps at FF), and core skew holds (91.2 ps at SS, 79.9 ps
+at FF). The rebudget from that flat run is recorded and not adopted. The
+RTL is frozen (see below). Open items are listed under "Open" and in
+`signoff/pending`.
 
-The project's own measurements on route 9 close core skew (91.2 ps at SS,
-80.0 ps at FF, against 100 ps) and flat hold (+5.6 ps at FF). Flat timing
-still misses setup by 26.2 ps at SS at seven endpoints: the scan inputs
-of the upper slices into their first scan registers, in the functional
-mode. The slice's timing views give its inputs scalar setup figures, so
-the top's own timing does not see the 215 to 315 ps of slew with which
-those nets arrive up the channels (run record rop_top route 9,
-Diagnosis). The rebudget from route 9's flat run is recorded and not
-adopted. The RTL is frozen (see below). Open items are listed under
-"Open" and in `signoff/pending`.
-
-Release 1.0 (`doc/release.rst`) is rop_slice route 3 with rop_top route
-9: both pass sign-off's release bars (`signoff run ... --release`:
-SIGNOFF PASS, 29 and 30 checks, the recorded figures matched), the
-hand-off views were gathered from them (`make handoff-views
-TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`, HANDOFF PASS, 24 views),
-and the two misses above are listed with it.
+Release 1.0 (`doc/release.rst`) is rop_slice route 3 with rop_top route 9
+as first signed off (`r9e`): both pass sign-off's release bars (`signoff
+run ... --release`: SIGNOFF PASS, 29 and 30 checks, the recorded figures
+matched), the hand-off views were gathered from them (`make
+handoff-views TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`, HANDOFF
+PASS, 24 views), and it lists flat setup and the rebudget as its misses.
+Route 9 after its second ECO (`r9i`), which also passes flat timing, has
+not yet been through the release bars or `make handoff-views`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +11.6 ps after the ECO's 24 swaps and one split net (route 2: +12.7 ps) | sign-off of rop_slice route 3 |
 | Hold at FF, slice | 0 | +12.1 ps (route 2: +9.0 ps) | same |
 | Slice output slew, 20 fF | 120 ps at the pin | 80.4 ps (r_valid) | sign-off of rop_slice route 2 |
-| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +3.9 ps after the ECO (route 8: +11.1 ps) | sign-off of rop_top route 9 (`r9e`) |
-| Hold at FF, top | 0 | +5.6 ps (route 8: +2.8 ps) | sign-off of route 9 |
-| Slew, top | 320 ps at SS | none over, worst 273.9 ps (route 8: none over; route 6: 17 over, worst 406 ps) | sign-off of route 9 (electrical check) |
-| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 56.4 ps; port skew 24.7 ps against 47.15 ps (route 8: 45.96 and 27.9 ps) | sign-off of route 9 |
-| Flat timing across both levels, SS and FF | met | **setup -26.2 ps at SS at 7 endpoints** (scan inputs of the upper slices into their first scan registers, func mode); hold +5.6 ps at FF; across the boundary setup +24.5 ps into the slices, hold +8.5 ps out of them; shift mode passes (route 8: setup -23.9 ps, hold -12.6 ps) | `make -f scripts/measure.mk flat-timing` on route 9 |
+| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +11.7 ps after the second ECO (`r9e`: +3.9 ps) | sign-off of rop_top route 9 (`r9i`) |
+| Hold at FF, top | 0 | +5.6 ps (`r9e`: +5.6 ps) | sign-off of route 9 (`r9i`) |
+| Slew, top | 320 ps at SS | none over, worst 274.3 ps (`r9e`: 273.9 ps; route 6: 17 over, worst 406 ps) | sign-off of route 9 (`r9i`, electrical check) |
+| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 56.4 ps; port skew 29.4 ps against 47.15 ps (`r9e`: 56.4 and 24.7 ps) | sign-off of route 9 (`r9i`) |
+| Flat timing across both levels, SS and FF | met | met: setup +11.1 ps at SS, hold +5.6 ps at FF, shift mode passes; across the boundary setup +24.9 ps into the slices, hold +8.7 ps out of them (`r9e`: setup -26.2 ps at 7 endpoints; route 8: setup -23.9 ps, hold -12.6 ps) | `make -f scripts/measure.mk flat-timing` on route 9 (`r9i`) |
 | Sustained throughput | at least 12 samples a cycle | 14.78 | bench `workload`, sign-off bench check |
 | Write-out of a 32-bit tile | at most 320 cycles | 303 | bench `workload` |
 | Latency, acceptance to bank write | at most 12 cycles | 12 | bench `latency` |
 | Slice cells | limit 52,000 at synthesis | 31,609 synthesized, 35,680 placed | sign-off size check |
 | Slice outline | near 3:2 | 129.006 x 85.320 um, 1.512 | `make -f scripts/measure.mk slice-utilization` |
 | Slice utilization | 54% at start | 54.0% at start, 58.2% routed | same and sign-off |
-| SLVT share of all cells | at most 32% | 13.17% (both levels routed; route 7: 13.19%) | `make -f scripts/measure.mk slvt-share` on route 9 |
+| SLVT share of all cells | at most 32% | 13.17% (both levels routed; `r9e` the same) | `make -f scripts/measure.mk slvt-share` on route 9 (`r9i`) |
 | Static IR drop, slice | 1.0% | 0.70% | sign-off ir check, routes 2 and 3 |
-| Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 |
-| Idle power | under 15% of sustained | 5.45% (standard cells, 3.62 of 66.49 mW; route 7: 5.42%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 |
-| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 |
-| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 |
-| Core skew across both levels | at most 100 ps | 91.2 ps at SS, 80.0 ps at FF (route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 |
-| Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (route 8: 1.25%, 1.38%); with the slice's 0.70%, 2.07% and 2.16% of the 3% per rail | sign-off of route 9 |
-| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (routes 7 and 8 the same) | sign-off of route 9 |
+| Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 (`r9i`) |
+| Idle power | under 15% of sustained | 5.45% (standard cells, 3.62 of 66.49 mW; `r9e` the same, route 7: 5.42%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 (`r9i`) |
+| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 (`r9e`, `r9i`) |
+| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 (`r9e`, `r9i`) |
+| Core skew across both levels | at most 100 ps | 91.2 ps at SS, 79.9 ps at FF (`r9e`: 91.2 and 80.0 ps; route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 (`r9i`) |
+| Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (`r9e` the same); with the slice's 0.70%, 2.07% and 2.16% of the 3% per rail | sign-off of route 9 (`r9i`) |
+| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (`r9e` the same) | sign-off of route 9 (`r9i`) |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (slice in rop_slice route 3's run, top in route 9's) |
 
@@ -85,13 +88,14 @@ f0c93c6 (recorded in the commit that adds its run record); the output
 slew is route 2's (commit d75958f, recorded in commit 1800cbc). The top's
 figures come from route 9, made on rop_slice route 3 by the flow of
 commit 50e39e6 up to its detailed route and the ECO stage of commit
-c90b1dc with the scratch router's six passes that commit 49ba2b0 writes
-into the flow, and from its whole sign-off run with `--record` (recorded
-in commit 968d326). Flat timing, core skew, SLVT share, channels, the
-scan flush, the four-state reset simulation and idle power are measured
-on route 9's sign-off netlists and parasitics (idle power with the
-script of the commit that adds it to the README). The others come from
-the runs named in `runs/`, made on the commits that added their rows.
+cffd302 (variant `r9i`, run record rop_top route 9, second ECO), and from
+its whole sign-off run with `--record` (recorded in the commit that adds
+that record); the `r9e` figures in brackets are those of its first ECO
+(commit c90b1dc, recorded in commit 968d326). Flat timing, core skew,
+SLVT share, channels, the scan flush, the four-state reset simulation and
+idle power are measured on `r9i`'s sign-off netlist and parasitics with
+the scripts of the same commit. The others come from the runs named in
+`runs/`, made on the commits that added their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
@@ -200,33 +204,30 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
-- Flat timing on route 9: setup -26.2 ps at SS at 7 endpoints, each the
-  first scan register behind a scan input of an upper slice (`scan_in[22]`
-  into `u_slice5`, `[26]` into `u_slice6`, `[31]` into `u_slice7`, `[19]`
-  into `u_slice4`), in the functional mode. The slice's timing views give
-  each input a scalar setup figure taken with a BUFx2 at the pin, and these
-  nets reach the upper slices' pins at 215 to 315 ps of slew after the
-  wire up the channel, which slows the slice's hold buffers behind them by
-  some 120 ps. No driver size at the channel's foot mends that slew (run
-  record rop_top route 9, ECO, fourth try): each net's last driver already
-  stands at the channel's foot, and some 100 um of wire up the channel,
-  on M2 to M5, sets the slew; stronger drivers take up to 110 ps off it
-  (115 to 217 ps), but an ECO that sized them could not reroute their
-  nets within the session (variant `r9g`). Next, before detailed routing:
-  those driver sizes, and the upper vertical layers or double width for
-  these 16 nets in the channels, judged at global route. Hold (+5.6 ps at
-  FF) and shift mode pass.
-- The rebudget from route 9's flat run, in which core skew holds, is
+- The rebudget from the flat run on route 9 after its second ECO is
   recorded in `doc/budgets.rst` and not adopted: with the 30 ps margin it
   gives the top, it leaves the slice negative slack in all seven of its
-  port groups (hold of the resolve link -50.8 ps at FF, setup of the scan
-  inputs -71.6 ps at SS, the others -2 to -14 ps), so adoption needs a new
-  slice layout under it, its views and another top route.
-- Release 1.0 (`doc/release.rst`) names route 9 and rop_slice route 3 and
-  lists the two items above as its misses. Its `make signoff` run from a
-  clean checkout (commit f0c93c6) was not one unbroken run: its top ECO
-  died with the session that ran it and was run again, with two fixes,
-  on the kept routed database.
+  port groups (hold of the resolve link -50.9 ps at FF, setup of the scan
+  inputs -30.4 ps at SS, the others -2 to -14 ps), so adoption needs a new
+  slice layout under it, its views and another top route. Under the first
+  budget, which both levels sign off with, the top takes more than the
+  budget at five groups, and the slice's side covers each, as flat timing
+  shows.
+- Release 1.0 (`doc/release.rst`) names route 9 as first signed off
+  (`r9e`) and rop_slice route 3. Its `make signoff` run from a clean
+  checkout (commit f0c93c6) was not one unbroken run: its top ECO died
+  with the session that ran it and was run again, with two fixes, on the
+  kept routed database. A run from a clean checkout of commit bbecc02
+  (`NUM_CORES=8`, 01:54 to 05:47 UTC) rebuilt and signed off the slice
+  with the recorded figures in about three hours, and took the top
+  through global route, where it was stopped: its top is not route 9.
+  Route 9 was built with 14 threads, and the top's global placement
+  follows the thread count (its timing-driven step came at iteration 334
+  with 14 threads and 333 with 8), so the top diverged there, and at
+  global route it read setup +10.2 ps with 181 hold buffers where route
+  9 read -3.4 ps with 234. A repeat of route 9 needs `NUM_CORES=14`; the
+  top's detailed route alone took 4 hours 49 minutes, so the whole chain
+  takes about nine hours.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so flat timing in shift mode times only ungated
   registers (sign-off itself times them), and the budgets use the func
