@@ -388,9 +388,10 @@ Hand-off views
 
 ``make handoff`` builds both levels from a clean checkout, runs the sign-off
 of each and assembles the views in ``build/handoff``. ``make handoff-views
-TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`` assembled them from route
-9's build and its sign-off run (HANDOFF PASS, 24 views, manifest on
-commit 01631e7). It
+TOP_VARIANT=r9i TOP_SIGNOFF=build/signoff_r9i`` assembled them from route
+9's build after its second ECO and its sign-off run (HANDOFF PASS, 24
+views, manifest on commit c276121; release 1.0's on ``r9e``, commit
+01631e7). It
 fails when a view is missing or empty, when a GDS, the slice's abstract or
 a mode's constraints differ from the files that sign-off read, or when a
 netlist differs from the one that sign-off exported.

@@ -1,5 +1,5 @@
-Velar-ROP release 1.0
-=====================
+Velar-ROP releases 1.0 and 1.1
+==============================
 
 Release 1.0 is the first hand-off of Velar-ROP to chip integration: one
 ``rop_top`` hard block holding eight ``rop_slice`` partitions, in ASAP7 at
@@ -127,10 +127,11 @@ Listed misses
   sign-off times them.
 - Six mutants survive the bench (Velar-ROP verification, Mutants).
 
-Route 9 after its second ECO
-----------------------------
+Release 1.1
+-----------
 
-After release 1.0 the top's ECO stage was changed (commits bbecc02 and
+Release 1.1 is rop_slice route 3, as in release 1.0, with rop_top route 9
+after its second ECO. After release 1.0 the top's ECO stage was changed (commits bbecc02 and
 cffd302: the upper slices' scan input drivers upsized to BUFx12, 56 ps
 kept on paths from input ports, the scratch copy of the rerouted nets
 keeping the cells on held nets) and run again on route 9's routed
@@ -150,8 +151,22 @@ closes the first listed miss above; core skew is 91.2 ps at SS and
 79.9 ps at FF, SLVT 13.17%, the scan flush and the four-state reset pass,
 and idle power is 5.45% of sustained. The rebudget from this flat run
 replaces ``r9e``'s in the budget record and is still not adopted.
-The release bars and the hand-off views have not been run on ``r9i`` as
-of this record, so release 1.0 stays as given above.
+
+The release bars on the same build (``signoff run signoff/rop_top.toml -D
+variant=r9i -j 12 --release``, on a checkout whose ``runs/signoff.csv``
+holds ``r9i``'s figures)::
+
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check matched all 22 figures. The slice is release 1.0's, whose
+release bars stand above. The hand-off views were gathered by ``make
+handoff-views TOP_VARIANT=r9i TOP_SIGNOFF=build/signoff_r9i`` on commit
+c276121 (HANDOFF PASS, 24 views; the manifest names each file with its
+size and sha256). Release 1.1's listed misses are those of release 1.0
+but the first: the rebudget is not adopted, flat timing in shift mode
+times only ungated registers, and six mutants survive. It was built as
+release 1.0 was, with the ECO of commit cffd302 run again on the kept
+routed database, so it too rests on no unbroken ``make signoff`` run.
 
 How the release was built
 -------------------------

@@ -45,14 +45,15 @@ at FF). The rebudget from that flat run is recorded and not adopted. The
 RTL is frozen (see below). Open items are listed under "Open" and in
 `signoff/pending`.
 
-Release 1.0 (`doc/release.rst`) is rop_slice route 3 with rop_top route 9
-as first signed off (`r9e`): both pass sign-off's release bars (`signoff
-run ... --release`: SIGNOFF PASS, 29 and 30 checks, the recorded figures
-matched), the hand-off views were gathered from them (`make
-handoff-views TOP_VARIANT=r9e TOP_SIGNOFF=build/signoff_r9e`, HANDOFF
-PASS, 24 views), and it lists flat setup and the rebudget as its misses.
-Route 9 after its second ECO (`r9i`), which also passes flat timing, has
-not yet been through the release bars or `make handoff-views`.
+Release 1.1 (`doc/release.rst`) is rop_slice route 3 with rop_top route
+9 after its second ECO (`r9i`): the top passes sign-off's release bars
+(`signoff run ... --release`: SIGNOFF PASS, 30 checks, all 22 recorded
+figures matched), the slice's stand from release 1.0 (29 checks, 21
+figures matched), the hand-off views were gathered from them (`make
+handoff-views TOP_VARIANT=r9i TOP_SIGNOFF=build/signoff_r9i`, HANDOFF
+PASS, 24 views, on commit c276121), and it lists the rebudget as its
+miss. Release 1.0 was the same slice with route 9 after its first ECO
+(`r9e`), which missed flat setup.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -170,7 +171,9 @@ checkout of 257d19e (route 9's ECO fixes) on 4 cores beside two sign-off
 runs, 55 minutes, exit status 0; on a clean checkout of 2f1f405 (route
 9's records and the idle-power script) on 6 cores beside a sign-off run
 and an ECO, 51 minutes, exit status 0; on a clean checkout of 6efe8f3
-(the last change to the flow) on 12 cores, 45 minutes, exit status 0.
+on 12 cores, 45 minutes, exit status 0; on a clean checkout of c276121
+(the top's second ECO and its records) on 3 cores beside a sign-off run,
+52 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
@@ -213,11 +216,11 @@ scan-flush reset-four-state idle-power`; `self-test` and
   budget, which both levels sign off with, the top takes more than the
   budget at five groups, and the slice's side covers each, as flat timing
   shows.
-- Release 1.0 (`doc/release.rst`) names route 9 as first signed off
-  (`r9e`) and rop_slice route 3. Its `make signoff` run from a clean
-  checkout (commit f0c93c6) was not one unbroken run: its top ECO died
-  with the session that ran it and was run again, with two fixes, on the
-  kept routed database. A run from a clean checkout of commit bbecc02
+- Releases 1.0 and 1.1 (`doc/release.rst`) name route 9 (`r9e`, `r9i`)
+  and rop_slice route 3. Their `make signoff` run from a clean checkout
+  (commit f0c93c6) was not one unbroken run: its top ECO died with the
+  session that ran it and was run again on the kept routed database,
+  with two fixes for `r9e` and the ECO of commit cffd302 for `r9i`. A run from a clean checkout of commit bbecc02
   (`NUM_CORES=8`, 01:54 to 05:47 UTC) rebuilt and signed off the slice
   with the recorded figures in about three hours, and took the top
   through global route, where it was stopped: its top is not route 9.
