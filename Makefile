@@ -3,8 +3,13 @@
 NUM_CORES ?= 8
 SIGNOFF   ?= signoff
 
-SLICE_MAKE = $(MAKE) --no-print-directory -f flow/rop_slice.mk SLICE_CORES=$(NUM_CORES)
-TOP_MAKE   = $(MAKE) --no-print-directory -f flow/rop_top.mk NUM_CORES=$(NUM_CORES)
+# The placers and routers follow their thread count, so each level's layout is built with a fixed
+# one, whatever NUM_CORES gives the checks. rop_top route 9 was made with 14.
+SLICE_CORES ?= 14
+TOP_CORES   ?= 14
+
+SLICE_MAKE = $(MAKE) --no-print-directory -f flow/rop_slice.mk SLICE_CORES=$(SLICE_CORES)
+TOP_MAKE   = $(MAKE) --no-print-directory -f flow/rop_top.mk NUM_CORES=$(TOP_CORES)
 
 SLICE_PLACED = build/rop_slice/results/asap7/rop_slice/ci/3_place.odb
 TOP_SYNTH    = build/rop_top/results/asap7/rop_top/base/1_2_yosys.v
@@ -49,22 +54,45 @@ slice:
 top:
 	$(TOP_MAKE) place
 
-# Routed slice, its abstract and its views at three corners, then the top on them
+# Routed slice, its abstract and its views at three corners, then the top on them. A finished step
+# keeps the sha256 of its inputs' content, and a later make skips it while they match: the flows
+# follow file dates, and writing the slice views again would restart the top from synthesis.
+SLICE_INPUTS = $(sort $(wildcard rtl/slice/*.v rtl/common/*.v flow/common/* flow/rop_slice/*) \
+  flow/rop_slice.mk $(wildcard constraints/rop_slice*.sdc))
+TOP_INPUTS   = $(sort $(wildcard rtl/top/*.v rtl/common/*.v flow/common/* flow/rop_top/*) \
+  flow/rop_top.mk $(wildcard constraints/rop_top*.sdc)) \
+  build/rop_slice/abstract/rop_slice.lef build/rop_slice/abstract/rop_slice_*.lib \
+  build/rop_slice/results/asap7/rop_slice/base/6_final.gds
+SLICE_DONE = build/rop_slice/final.sha256
+TOP_DONE   = build/rop_top/final.sha256
+
+# Sign-off reads the tests, the RTL and its own setup besides the layout
+CHECKED_FILES = $(filter-out doc/% runs/% README.md,$(shell git ls-files))
+
+# $(call once,STAMP,FILES,SETTINGS,COMMAND) runs COMMAND unless STAMP holds the sum of FILES and
+# SETTINGS, and writes it after COMMAND succeeds. A missing file changes the sum.
+once = @sum=$$({ sha256sum $(2) 2>&1; echo '$(3)'; } | sha256sum | cut -d' ' -f1); \
+  if test -f $(1) && test "$$(cat $(1))" = "$$sum"; then \
+    echo "$(1): up to date with its inputs"; \
+  else \
+    rm -f $(1) && $(4) && mkdir -p $(dir $(1)) && echo $$sum > $(1); \
+  fi
+
 slice-final:
-	$(SLICE_MAKE) final abstract final-views
+	$(call once,$(SLICE_DONE),$(SLICE_INPUTS),threads $(SLICE_CORES),$(SLICE_MAKE) final abstract final-views)
 
 top-final: slice-final
-	$(TOP_MAKE) final
+	$(call once,$(TOP_DONE),$(TOP_INPUTS),threads $(TOP_CORES),$(TOP_MAKE) final)
 
 # SIGN-OFF
 # Each level whole, the slice first, then the project's own measurements on both
 signoff: signoff-slice signoff-top measure
 
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES)
+	$(call once,build/signoff/rop_slice.sha256,$(SLICE_DONE) $(CHECKED_FILES),,$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES))
 
 signoff-top: top-final signoff-slice
-	$(SIGNOFF) run signoff/rop_top.toml -j $(NUM_CORES)
+	$(call once,build/signoff/rop_top.sha256,$(TOP_DONE) $(CHECKED_FILES),,$(SIGNOFF) run signoff/rop_top.toml -j $(NUM_CORES))
 
 measure:
 	$(MAKE) --no-print-directory -f scripts/measure.mk measure
@@ -94,7 +122,7 @@ HANDOFF_VIEWS = \
   $(foreach corner,$(HANDOFF_CORNERS),rop_slice/rop_slice_$(corner).lib=$(HANDOFF_LIBS)/rop_slice_$(corner).lib) \
   rop_slice/rop_slice.v=$(HANDOFF_SLICE)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),rop_slice/rop_slice_$(corner).spef=$(SLICE_SIGNOFF)/parasitics/$(call corner_name,$(corner)).spef) \
-  $(foreach sdc,rop_slice_func rop_slice_shift rop_slice,rop_slice/$(sdc).sdc=constraints/$(sdc).sdc) \
+  $(foreach sdc,rop_slice_func rop_slice_shift rop_slice rop_slice_budgets,rop_slice/$(sdc).sdc=constraints/$(sdc).sdc) \
   rop_top/rop_top.gds=$(HANDOFF_TOP)/6_final.gds \
   rop_top/rop_top.lef=$(TOP_VIEWS)/rop_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),rop_top/rop_top_$(corner).lib=$(TOP_VIEWS)/rop_top_$(corner).lib) \

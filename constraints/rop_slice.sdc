@@ -38,34 +38,22 @@ if {![info exists slice_derates] || $slice_derates} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 }
 
-# LINK AND RESOLVE PORTS
+# PORT BUDGETS
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The functional budget of each port group was set once more from the flat
+# run on both levels and is kept in a generated file of its own. In shift
+# mode every port has the same budget.
 if {![info exists slice_port_delay]} {
-  set slice_port_delay 400
+  source [file join [file dirname [info script]] rop_slice_budgets.sdc]
+} else {
+  set shift_inputs [get_ports {q_valid q_data[*] r_ready rst_n test_mode scan_en scan_in[*]}]
+  set_input_delay {*}$outside -max $slice_port_delay $shift_inputs
+  set_input_delay {*}$outside -min 0 $shift_inputs
+
+  set shift_outputs [get_ports {q_credit r_valid r_data[*] busy scan_out[*]}]
+  set_output_delay {*}$outside -max $slice_port_delay $shift_outputs
+  set_output_delay {*}$outside -min 0 $shift_outputs
 }
-set link_inputs [get_ports {q_valid q_data[*] r_ready rst_n}]
-set_input_delay {*}$outside -max $slice_port_delay $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
-
-set link_outputs [get_ports {q_credit r_valid r_data[*]}]
-set_output_delay {*}$outside -max $slice_port_delay $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
-
-# The top's slice clock gate sits at the clock root, so it samples busy a
-# whole insertion delay earlier than the registers at the channel mouth.
-if {![info exists slice_busy_delay]} {
-  set slice_busy_delay 600
-}
-set_output_delay {*}$outside -max $slice_busy_delay [get_ports busy]
-set_output_delay {*}$outside -min 0 [get_ports busy]
-
-# TEST PORTS
-
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $slice_port_delay $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max $slice_port_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -8,5 +8,4 @@ set_case_analysis 1 [get_ports test_mode]
 # 2.0 ns pin budget plus 0.5 ns of route.
 set slice_period 10000
 set slice_port_delay 2500
-set slice_busy_delay 2500
 source [file join [file dirname [info script]] rop_slice.sdc]

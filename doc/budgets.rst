@@ -156,14 +156,20 @@ Rebudget
 The new budget of a group follows what the top takes, plus a margin, and
 leaves the rest to the slice:
 
-* maximum: the top's latest figure over the group plus the margin, rounded
-  up to 10 ps
-* minimum: the top's earliest figure minus the margin, rounded down to 10 ps
+* maximum: the top's latest figure over the group plus the top's share,
+  rounded up to a whole ps
+* minimum: the top's earliest figure minus the top's share, rounded down to
+  a whole ps
 
-We keep a margin of 30 ps, about 3% of the period. It covers the few ps
-between the reference register and the mean, the short wire from the pin to
-the slice's cell, and a later top ECO on these nets (a resized driver or an
-added hold buffer, 10 to 20 ps at SS) without a further rebudget.
+The top's share is a margin of 30 ps, about 3% of the period, where the
+group's window is at least twice as wide. It covers the few ps between the
+reference register and the mean, the short wire from the pin to the
+slice's cell, and a later top ECO on these nets (a resized driver or an
+added hold buffer, 10 to 20 ps at SS) without a further rebudget. Where
+the window is narrower, the top and the slice get half of it each, so
+that neither side is given a negative slack that the flat run does not
+show. Where the window is closed, the top keeps the whole margin and the
+slice must close the rest in its own layout.
 
 The slice's slack under the new budget is what its own sign-off will see,
 except for the difference between the BUFx2 driver and 20 fF load of the
@@ -225,49 +231,49 @@ Budgets by group
      - u_slice6, SS
      - +4
      - u_slice3, FF, q_data[113]
-     - -30 / 480
+     - -7 / 478
    * - Credit
      - 0 / 400
      - +302
      - u_slice5, SS
      - -21
      - u_slice1, FF
-     - -60 / 340
+     - -36 / 333
    * - Resolve link
      - 0 / 400
      - +470
      - u_slice5, SS
      - -30
      - u_slice3, SS, r_data[8]
-     - -70 / 500
+     - -61 / 500
    * - Resolve ready
      - 0 / 400
      - +373
      - u_slice6, SS
      - +25
      - u_slice3, FF
-     - -10 / 410
+     - 0 / 385
    * - Reset
      - 0 / 400
      - +386
      - u_slice6, SS
      - +27
      - u_slice3, FF
-     - -10 / 420
+     - 2 / 401
    * - Busy
      - 0 / 600
      - +424
      - u_slice7, SS
      - -17
      - u_slice1, FF
-     - -50 / 460
+     - -33 / 454
    * - Scan, func mode
      - 0 / 400
      - +654
      - u_slice6, SS, scan_in[0]
      - +10
      - u_slice3, FF, scan_in[3]
-     - -20 / 690
+     - -2 / 657
    * - Scan, shift mode
      - 0 / 2500
      - not timed
@@ -295,10 +301,10 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - +18
    * - Quad link
      - New
-     - +32
-     - +34
-     - +27
-     - -12
+     - +30
+     - +11
+     - +29
+     - +11
    * - Credit
      - First
      - +98
@@ -307,10 +313,10 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - +51
    * - Credit
      - New
-     - +38
-     - +39
-     - +343
-     - -9
+     - +31
+     - +15
+     - +350
+     - +15
    * - Resolve link
      - First
      - -70
@@ -320,9 +326,9 @@ Slack that each budget leaves, worst over the group, the instances and both corn
    * - Resolve link
      - New
      - +30
-     - +40
+     - +31
      - +193
-     - -51
+     - -42
    * - Resolve ready
      - First
      - +27
@@ -331,10 +337,10 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - +24
    * - Resolve ready
      - New
-     - +37
-     - +35
-     - -13
-     - +14
+     - +12
+     - +25
+     - +12
+     - +24
    * - Reset
      - First
      - +14
@@ -343,10 +349,10 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - +22
    * - Reset
      - New
-     - +34
-     - +37
-     - -4
-     - +12
+     - +15
+     - +25
+     - +15
+     - +24
    * - Busy
      - First
      - +176
@@ -355,10 +361,10 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - +48
    * - Busy
      - New
-     - +36
-     - +33
-     - +134
-     - -2
+     - +30
+     - +16
+     - +140
+     - +15
    * - Scan, func mode
      - First
      - -254
@@ -367,10 +373,10 @@ Slack that each budget leaves, worst over the group, the instances and both corn
      - +14
    * - Scan, func mode
      - New
-     - +36
-     - +30
-     - -30
-     - -6
+     - +3
+     - +12
+     - +3
+     - +12
 
 The slice's own side of the window, the budget at which the slice's worst path through the group has zero slack:
 

@@ -19,14 +19,67 @@ sdc = ["constraints/rop_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/rop_slice_shift.sdc"]
 
-# Port budget of the slice, counted from the mean clock arrival at its registers
+# Port budget of the slice, counted from the mean clock arrival at its registers. The entries are
+# those that scripts/measure/budgets.tcl wrote with constraints/rop_slice_budgets.sdc.
+# Quad link
 [[timing.port]]
-name = "busy"
+name = ["q_valid", "q_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+input_ns = [-0.007, 0.478]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20.0
 
+# Credit
+[[timing.port]]
+name = "q_credit"
+modes = ["func"]
+output_ns = [-0.036, 0.333]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# Resolve link
+# Inconsistent window: it leaves the slice -41.9 ps of hold slack (u_slice1, FF, r_data[4])
+[[timing.port]]
+name = ["r_valid", "r_data*"]
+modes = ["func"]
+output_ns = [-0.061, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# Resolve ready
+[[timing.port]]
+name = "r_ready"
+modes = ["func"]
+input_ns = [0.0, 0.385]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# Reset
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.002, 0.401]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# Busy
+[[timing.port]]
+name = "busy"
+modes = ["func"]
+output_ns = [-0.033, 0.454]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# Scan, func mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.002, 0.657]
+output_ns = [-0.002, 0.657]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# Other ports, first budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -35,6 +88,7 @@ output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20.0
 
+# Shift mode
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -352,7 +352,17 @@ proc source_of {row} {
 
 # REBUDGET
 
-# The top's worst need plus the margin, rounded outwards to 10 ps
+# The top keeps the margin where the window is at least twice as wide, half the window where it is
+# narrower, and the whole margin where it is closed, so that the slice has to close the rest. Each
+# figure is rounded outwards to whole ps.
+proc top_share {window} {
+  global margin
+  if {$window eq "" || $window < 0 || $window >= 2 * $margin} {
+    return $margin
+  }
+  return [expr {$window / 2.0}]
+}
+
 set results {}
 foreach {group title mode bases first} $groups {
   set rows [lsearch -all -inline -index 0 $measured $group]
@@ -364,8 +374,10 @@ foreach {group title mode bases first} $groups {
   set top_min [extreme $rows top_min min]
   set slice_max [extreme $rows slice_max min]
   set slice_min [extreme $rows slice_min max]
-  set new [list [expr {int(floor(([field $top_min top_min] - $margin) / 10.0)) * 10}] \
-    [expr {int(ceil(([field $top_max top_max] + $margin) / 10.0)) * 10}]]
+  set window_max [expr {[llength $slice_max] ? [field $slice_max slice_max] - [field $top_max top_max] : ""}]
+  set window_min [expr {[llength $slice_min] ? [field $top_min top_min] - [field $slice_min slice_min] : ""}]
+  set new [list [expr {int(floor([field $top_min top_min] - [top_share $window_min]))}] \
+    [expr {int(ceil([field $top_max top_max] + [top_share $window_max]))}]]
   set slack {}
   foreach {budget values} [list first $first new $new] {
     lassign $values low high
