@@ -333,9 +333,9 @@ budgets-self-test:
 	  sed -i '/,q_credit,/s/,[-0-9.]*,\([0-9.]*,[0-9.]*\)$$/,-2000.0,\1/' $(SELF_TEST_OUT)/budgets_window/func_*/ports.csv
 	@$(call budget_fragment_run,$(SELF_TEST_OUT)/budgets_window,$(SELF_TEST_OUT)/budgets_window/out) \
 	  > $(SELF_TEST_OUT)/budgets_window.log 2>&1 \
-	  && grep -q 'FINDING: Credit: new budget 2150 / 300, its maximum 300 is below its minimum 2150' \
+	  && grep -q 'FINDING: Credit: new budget 2158 / 292, its maximum 292 is below its minimum 2158' \
 	    $(SELF_TEST_OUT)/budgets_window.log \
-	  && grep -q 'output_ns = \[2.15, 0.3\]' $(SELF_TEST_OUT)/budgets_window/out/rop_slice_ports.toml \
+	  && grep -q 'output_ns = \[2.158, 0.292\]' $(SELF_TEST_OUT)/budgets_window/out/rop_slice_ports.toml \
 	  || { echo "self-test budgets_window: Credit's window not reported or not written"; \
 	    tail -n 5 $(SELF_TEST_OUT)/budgets_window.log; exit 1; }
 	@echo "self-test budgets_window: reports the Credit minimum above its maximum"

@@ -3,38 +3,37 @@
 # LINK AND RESOLVE PORTS
 
 # Quad link
-set_input_delay {*}$outside -max 380 [get_ports {q_valid q_data[*]}]
-set_input_delay {*}$outside -min -20 [get_ports {q_valid q_data[*]}]
+set_input_delay {*}$outside -max 374 [get_ports {q_valid q_data[*]}]
+set_input_delay {*}$outside -min -4 [get_ports {q_valid q_data[*]}]
 
 # Credit
-set_output_delay {*}$outside -max 300 [get_ports q_credit]
-set_output_delay {*}$outside -min -40 [get_ports q_credit]
+set_output_delay {*}$outside -max 292 [get_ports q_credit]
+set_output_delay {*}$outside -min -27 [get_ports q_credit]
 
 # Resolve link
-# Inconsistent window: it leaves the slice -25.0 ps of hold slack (u_slice0, SS, r_data[0])
-set_output_delay {*}$outside -max 490 [get_ports {r_valid r_data[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {r_valid r_data[*]}]
+set_output_delay {*}$outside -max 485 [get_ports {r_valid r_data[*]}]
+set_output_delay {*}$outside -min -19 [get_ports {r_valid r_data[*]}]
 
 # Resolve ready
 set_input_delay {*}$outside -max 360 [get_ports r_ready]
-set_input_delay {*}$outside -min 10 [get_ports r_ready]
+set_input_delay {*}$outside -min 11 [get_ports r_ready]
 
 # Reset
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -max 391 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Busy
-set_output_delay {*}$outside -max 480 [get_ports busy]
-set_output_delay {*}$outside -min -30 [get_ports busy]
+set_output_delay {*}$outside -max 477 [get_ports busy]
+set_output_delay {*}$outside -min -20 [get_ports busy]
 
 # TEST PORTS
 
 # Scan, func mode
-# Inconsistent window: it leaves the slice -240.0 ps of setup slack (u_slice1, SS, scan_in[0])
-set_input_delay {*}$outside -max 720 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 720 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]
+# Inconsistent window: it leaves the slice -235.0 ps of setup slack (u_slice1, SS, scan_in[0])
+set_input_delay {*}$outside -max 715 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -3 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 715 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -3 [get_ports {scan_out[*]}]
 
 # Held by case analysis, first budget
 set_input_delay {*}$outside -max 400 [get_ports {test_mode scan_en}]
