@@ -20,7 +20,9 @@ name = "shift"
 sdc = ["constraints/rop_slice_shift.sdc"]
 
 # Port budget of the slice, counted from the mean clock arrival at its registers. The entries are
-# those that scripts/measure/budgets.tcl wrote with constraints/rop_slice_budgets.sdc.
+# those that scripts/measure/budgets.tcl wrote as rop_slice_ports.toml with the generated budgets in
+# constraints/rop_slice.sdc.
+
 # Quad link
 [[timing.port]]
 name = ["q_valid", "q_data*"]
