@@ -605,30 +605,99 @@ Status
 
 The record above comes from the flat run on route 9 of the top after its
 second ECO (variant ``r9i``, run record rop_top route 9, second ECO),
-signed off by sign-off at both levels, in which flat timing passes in
-both modes at SS and FF (setup +11.1 ps at SS, hold +5.6 ps at FF) and
-core skew holds (91.2 ps at SS, 79.9 ps at FF). The record from the same
-route before that ECO (variant ``r9e``, flat setup -26.2 ps) is replaced
-here; its new budgets were the same but for the scan group (-20 / 720,
-set by +689 ps at ``u_slice7``), and outside that group its figures moved by 15 ps at most.
+signed off at both levels, in which flat timing passes in both modes at SS
+and FF (setup +11.1 ps at SS, hold +5.6 ps at FF) and core skew holds
+(91.2 ps at SS, 79.9 ps at FF). The record from the same route before that
+ECO (variant ``r9e``, flat setup -26.2 ps) is replaced here. Under the
+first budget the top takes more than the budget on five groups (setup of
+the quad link by 48 ps, of the resolve link by 70 ps and of the scan inputs
+in the functional mode by 254 ps, hold of the credit by 21 ps and of
+``busy`` by 17 ps), and the slice's own side covers each of them.
 
-Under the first budget, which the slice constraint set and both levels'
-sign-off use, the top takes more than the budget on five groups (setup
-of the quad link by 48 ps, of the resolve link by 70 ps and of the scan
-inputs in the functional mode by 254 ps; hold of the credit by 21 ps and
-of ``busy`` by 17 ps), and the slice's own side covers each of them, as
-flat timing shows.
+The new budget is adopted. It stands between generated markers in the
+slice constraint set, ``constraints/rop_slice.sdc``, and in the port
+entries of ``signoff/rop_slice.toml``. Only the resolve link's minimum has a
+closed window, so the slice had to close 41.9 ps of hold on its outputs in
+its own layout. Route 3 of the slice missed the new budget there alone, by
+8.3 ps at FF in its own sign-off, and route 4 was built under it from a
+clean checkout and signed off (run record rop_slice route 4). Its abstract
+is the same file as route 3's, so route 9 of the top was signed off again
+on route 4's views and layout (variant ``r9j``, run record rop_top route 9,
+slice route 4).
 
-The new budget is not adopted. With the 30 ps margin that it keeps for the
-top, it leaves the slice negative slack in all seven groups: hold
-of the resolve link -50.9 ps (``u_slice1``, FF), setup of the scan inputs
--30.4 ps (``u_slice5``, SS), setup of the resolve ready -13.5 ps and of
-the reset -4.3 ps, hold of the quad link -12.5 ps, of the credit -9.1 ps,
-of the scan inputs -5.9 ps and of ``busy`` -2.2 ps. The routed slice of
-route 3 would fail its own sign-off under it, so adopting it means a new
-slice layout under the new port delays, its views and another top route
-on them, which have not been run. The first budget stays in the slice
-constraint set and its sign-off setup.
+Flat timing on that pair passes in both modes at SS and FF: setup +11.2 ps
+at SS and hold +1.0 ps at FF, both inside a slice, and across the boundary
+setup +32.5 ps into the slices and hold +32.7 ps out of them at FF (on
+``r9i``: +24.9 and +8.7 ps). Core skew is 88.6 ps at SS and 71.3 ps at FF.
+The same run, measured against the adopted budget, leaves each side this
+slack in ps, worst over the group, the eight places and both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Adopted, min / max
+     - Top, setup
+     - Top, hold
+     - Slice, setup
+     - Slice, hold
+   * - Quad link
+     - -7 / 478
+     - +33
+     - +13
+     - +73
+     - +2
+   * - Credit
+     - -36 / 333
+     - +29
+     - +15
+     - +345
+     - +17
+   * - Resolve link
+     - -61 / 500
+     - +34
+     - +30
+     - +85
+     - -13
+   * - Resolve ready
+     - 0 / 385
+     - +8
+     - +28
+     - +29
+     - +56
+   * - Reset
+     - 2 / 401
+     - +14
+     - +26
+     - +18
+     - +18
+   * - Busy
+     - -33 / 454
+     - +27
+     - +16
+     - +64
+     - +21
+   * - Scan, func mode
+     - -2 / 657
+     - +3
+     - +14
+     - -8
+     - +14
+
+Two figures on the slice's side are negative although the slice meets the
+budget in its own sign-off, and both come from what the slice alone cannot
+see. The scan inputs of the upper slices reach their pins with up to
+226 ps of slew up the channels, where the constraint set drives them with
+a BUFx2 (``u_slice4``, ``scan_in[3]``, 8 ps late at SS). At the resolve
+outputs the load matches the model (19.7 fF against 20 fF), but in the
+flat run the 5% OCV acts on the top's part of the clock path as well, so
+early and late arrival at a slice register lie about 41 ps apart at FF
+against some 16 ps in the slice alone, and the early launch sits further
+before the reference (``u_slice4``, ``r_data[55]``, 13 ps early at FF).
+Each path through these ports still has positive slack in the flat run,
+because the port that sets the top's figure is another one in both groups
+(``u_slice7``, ``scan_in[1]``, and ``u_slice3``, ``r_data[8]``). We keep
+the model, and the flat run stays the judge of the whole.
 
 The shift-mode sessions are left out of the record, since OpenSTA passes
 no clock through a clock gate whose test enable is held at 1, so in shift

@@ -9,12 +9,14 @@ register ring. Each unit is one hard block, ``rop_top``, that contains its
 eight ``rop_slice`` partitions. Its ports and registers are specified in the
 Velar-ROP interface specification.
 
-``rop_slice`` is signed off. ``rop_top``'s last route (run record rop_top
-route 9, after its second ECO, flow variant ``r9i``) ends its whole
-sign-off in SIGNOFF PASS, flat timing across both levels passes in both
-modes at SS and FF, and core skew across both levels holds (91.2 ps at
-SS). Figures marked "route 9" below come from that route and its sign-off
-run (``r9i`` where the two ECOs differ); figures marked "route 8"
+``rop_slice`` is signed off under the port budget adopted from the flat
+run (rop_slice route 4). ``rop_top``'s last route (run record rop_top
+route 9, after its second ECO, on rop_slice route 4, flow variant ``r9j``)
+ends its whole sign-off in SIGNOFF PASS, flat timing across both levels
+passes in both modes at SS and FF, and core skew across both levels holds
+(88.6 ps at SS). Figures marked "route 9" below come from that route and
+its sign-off runs (``r9j``, or ``r9i`` on route 3's views where ``r9j``
+gave no figure); figures marked "route 8"
 and "route 7" come from the routes before it, with the same floorplan,
 pins and scan chains, where route 9 gave no figure. Figures marked "route 6" come from
 the route before it, on the same floorplan, pins and scan chains. Figures that
@@ -103,22 +105,22 @@ from the bumps. It is shared between the levels, since their drops add:
      - Run
    * - ``rop_slice``
      - 1.0%
-     - 0.70% (4.9 mV)
-     - sign-off of rop_slice route 2
+     - 0.58% (4.05 mV)
+     - sign-off of rop_slice route 4
    * - ``rop_top``
      - 2.0%
      - 1.37% VDD, 1.46% VSS, in the strip's top row
      - sign-off of route 9
    * - unit
      - 3%
-     - 2.16% at most, the sum of the two
+     - 2.04% at most, the sum of the two
      -
 
 The drop of the GPU's grid and package ahead of the bumps is not part of
 the 3%. The analysis feeds each slice's whole current at its supply points,
 and uses 1.2 mW for each of the 32 SRAMs. The unit drew 199.5 mW in the
 sustained workload at TT, 186.9 mW of it in the eight slices (sign-off of
-route 7, an estimate; route 9: 199.6 mW).
+route 7, an estimate; route 9 on rop_slice route 4: 200.1 mW).
 
 Clocks
 ------
@@ -150,10 +152,10 @@ delay, which the unit's Liberty views carry as their clock tree arcs.
      - Scan shift
 
 Route 9's tree aims the top's registers at the slices' mean register
-arrival. Measured flat across both levels on route 9 at SS, the slices'
-registers see ``clk`` between 484.0 and 650.2 ps and the top's between
-496.1 and 615.9 ps, so core skew is 91.2 ps against the specification's
-100 ps (79.9 ps at FF). The top's port registers lie within 29.4 ps of
+arrival. Measured flat across both levels on route 9 with rop_slice route 4
+at SS, the slices' registers see ``clk`` between 493.7 and 650.1 ps and the
+top's between 489.7 and 615.9 ps, so core skew is 88.6 ps against the
+specification's 100 ps (71.3 ps at FF). The top's port registers lie within 29.4 ps of
 their mean.
 
 ``ring_clk`` has no phase or frequency relation to ``clk``. Every crossing
@@ -333,8 +335,10 @@ Slice abstract and constraint set
 
 The slice is placed eight times inside ``rop_top`` and is handed off for
 hierarchical work on the unit. Its abstract and views come from the routed
-slice (rop_slice route 2) and hold in all eight places as long as its
-neighbours keep the constraint set's terms.
+slice (rop_slice route 4) and hold in all eight places as long as its
+neighbours keep the constraint set's terms. The port budgets are those
+adopted from the flat run (Velar-ROP slice port budgets), each counted
+from the mean clock arrival at the slice's registers.
 
 .. list-table::
    :header-rows: 1
@@ -355,26 +359,36 @@ neighbours keep the constraint set's terms.
      - ``clk`` at 0.943 ns, 28 ps setup and 8 ps hold uncertainty, 5% OCV
        (10% on the SRAMs); insertion to the registers 297 / 211 / 163 ps at
        SS / TT / FF
-   * - Inputs ``q_valid``, ``q_data``, ``r_ready``, ``rst_n`` and the test
-       inputs
-     - external delay at most 400 ps, at least 0, BUFx2 driver
-   * - Outputs ``q_credit``, ``r_valid``, ``r_data``, ``scan_out``
-     - external delay at most 400 ps, at least 0, 20 fF load, at most 120 ps
-       of slew at the pin
+   * - Inputs ``q_valid``, ``q_data``
+     - external delay at most 478 ps, at least -7 ps, BUFx2 driver
+   * - Input ``r_ready``
+     - at most 385 ps, at least 0, BUFx2 driver
+   * - Input ``rst_n``
+     - at most 401 ps, at least 2 ps, BUFx2 driver
+   * - Inputs ``scan_in``
+     - at most 657 ps, at least -2 ps, BUFx2 driver
+   * - Inputs ``test_mode``, ``scan_en``
+     - at most 400 ps, at least 0 (held by case analysis)
+   * - Output ``q_credit``
+     - at most 333 ps, at least -36 ps, 20 fF load
+   * - Outputs ``r_valid``, ``r_data``
+     - at most 500 ps, at least -61 ps, 20 fF load
    * - Output ``busy``
-     - external delay at most 600 ps, at least 0
+     - at most 454 ps, at least -33 ps, 20 fF load
+   * - Outputs ``scan_out``
+     - at most 657 ps, at least -2 ps, 20 fF load
+   * - Every output
+     - at most 120 ps of slew at the pin under its 20 fF
    * - ``shift`` mode
      - 10.0 ns, 2.5 ns on every port
    * - Sign-off
-     - passed, with setup +12.7 ps at SS, hold +9.0 ps at FF, worst output slew
-       80.4 ps (``r_valid``), clock skew 74.3 ps, IR drop 0.70%
+     - passed, with setup +11.2 ps at SS, hold +6.4 ps at FF, worst output slew
+       75.9 ps (``r_data[43]``), clock skew 64.0 ps, IR drop 0.58%
 
-The budgets count from the mean clock arrival at the slice's registers. The
-rebudget from flat timing is recorded in the Velar-ROP slice port budgets
-note and not adopted. Flat timing of route 9 after its second ECO passes
-in both modes at SS and FF: setup +11.1 ps at SS, hold +5.6 ps at FF,
-across the boundary setup +24.9 ps into the slices and +171.1 ps out of
-them, hold +8.7 ps out of them at FF. The slice's views give each input a
+Flat timing of route 9 of the top on rop_slice route 4 passes in both
+modes at SS and FF: setup +11.2 ps at SS, hold +1.0 ps at FF, across the
+boundary setup +32.5 ps into the slices and +95.2 ps out of them, hold
++32.7 ps out of them at FF. The slice's views give each input a
 scalar setup figure taken with a BUFx2 at the pin, so a slice input
 reached through a long wire is slower than the views say: the scan inputs
 of the upper slices reach their pins at 115 to 224 ps of slew up the
@@ -388,10 +402,10 @@ Hand-off views
 
 ``make handoff`` builds both levels from a clean checkout, runs the sign-off
 of each and assembles the views in ``build/handoff``. ``make handoff-views
-TOP_VARIANT=r9i TOP_SIGNOFF=build/signoff_r9i`` assembled them from route
-9's build after its second ECO and its sign-off run (HANDOFF PASS, 24
-views, manifest on commit c276121; release 1.0's on ``r9e``, commit
-01631e7). It
+TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` assembled them from route
+9's build after its second ECO, rop_slice route 4 and their sign-off runs
+(HANDOFF PASS, 24 views, manifest on commit 71f0d9f; release 1.1's on
+``r9i``, commit c276121, and release 1.0's on ``r9e``, commit 01631e7). It
 fails when a view is missing or empty, when a GDS, the slice's abstract or
 a mode's constraints differ from the files that sign-off read, or when a
 netlist differs from the one that sign-off exported.

@@ -1,5 +1,5 @@
-Velar-ROP releases 1.0 and 1.1
-==============================
+Velar-ROP releases 1.0 to 1.2
+=============================
 
 Release 1.0 is the first hand-off of Velar-ROP to chip integration: one
 ``rop_top`` hard block holding eight ``rop_slice`` partitions, in ASAP7 at
@@ -181,3 +181,77 @@ third, on a copy of the same routed database (``r9e``), was signed off.
 This release is therefore not one unbroken ``make signoff`` run, and no
 run from a clean checkout of the final flow has yet reproduced its
 figures end to end.
+
+Release 1.2
+-----------
+
+Release 1.2 signs off every level and flat timing under the adopted slice
+constraint set. The rebudget from route 9's flat run (variant ``r9i``) is
+adopted in ``constraints/rop_slice.sdc`` and in the slice's sign-off port
+entries (Velar-ROP slice port budgets, Status).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Made on
+   * - ``rop_slice``
+     - rop_slice route 4, flow variant ``base``
+     - a clean checkout of commit 71f0d9f, ``make signoff-slice
+       NUM_CORES=14``
+   * - ``rop_top``
+     - rop_top route 9, flow variant ``r9j``
+     - ``r9i``'s routed database (release 1.1), its GDS merged again with
+       route 4's slice by the flow's GDS step; route 4's abstract is the
+       same file as route 3's
+
+Each level's whole sign-off run with ``--record``::
+
+    SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice has setup +11.2 ps at SS, hold +6.4 ps at FF, IR drop 0.58% and
+23.43 mW. The top has setup +11.7 ps, hold +5.6 ps, IR drop 1.37% (VDD)
+and 1.46% (VSS), so 1.95% and 2.04% for the two levels on one rail, port
+skew 29.4 ps, clock slew 56.4 ps at TT and 200.14 mW for the unit. The
+release bars of the slice, on a checkout whose ``runs/signoff.csv`` holds
+route 4's figures (``signoff run signoff/rop_slice.toml --release``)::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with all 21 recorded figures matched. The top's release bars on
+``r9j`` had not finished when this was written.
+
+On the two levels' sign-off netlists and parasitics (run record rop_top
+route 9 on rop_slice route 4), flat timing passes in both modes at SS and
+FF (setup +11.2 ps at SS, hold +1.0 ps at FF; across the boundary setup
++32.5 ps into the slices and hold +32.7 ps out of them at FF), core skew
+is 88.6 ps at SS and 71.3 ps at FF, SLVT 13.25%, the channels are plain
+and at most 11.826 um wide, all 36 scan chains flush, the four-state reset
+simulation passes its 4,860 checks, and idle power is 5.42% of sustained.
+
+The hand-off views were gathered by ``make handoff-views
+TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` (HANDOFF PASS, 24 views),
+on a checkout of commit 71f0d9f whose only change was ``runs/signoff.csv``
+with route 4's and ``r9j``'s recorded figures; the manifest names each
+file with its size and sha256.
+
+Listed misses:
+
+- Against the adopted budget the flat run leaves the slice's side of two
+  groups negative although every path through them passes: the scan
+  inputs' setup by 8 ps at SS and the resolve outputs' hold by 13 ps at
+  FF. Both come from what the slice alone cannot see (slew up the channels,
+  and the spread of early and late clock arrival along the top's clock
+  path), as the budget note says.
+- Flat timing in shift mode times only ungated registers, since OpenSTA
+  passes no clock through a clock gate whose test enable is held at 1;
+  sign-off times them.
+- Six mutants survive the bench (Velar-ROP verification, Mutants).
+- The top is route 9, built by the chain of commit f0c93c6 on route 3's
+  views and repaired by the ECO of commit cffd302 on the kept routed
+  database, so release 1.2 too rests on no single ``make signoff`` run.
+  A clean checkout of commit 71f0d9f built route 4 of the slice as such a
+  run does, and ``make signoff NUM_CORES=14`` there has begun the top on
+  route 4's views; its figures are not in yet.

@@ -760,7 +760,10 @@ wire, so it gets 600 ps; it now ends at a flop in the link stage, and the
 600 ps stand. In shift mode every port gets 2.5 ns, the top's
 2.0 ns pin budget and 0.5 ns of route. After flat
 timing with extracted parasitics at SS and FF, we rebudget once and record
-both budgets with the instance that set each port.
+both budgets with the instance that set each port. The rebudget from the
+flat run on route 9 of the top is adopted, and the slice constraint set
+carries it (Velar-ROP slice port budgets). The table below keeps the first
+budget.
 
 .. list-table::
    :header-rows: 1

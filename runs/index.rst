@@ -356,6 +356,22 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - top 0
      - slice 0 router violations, 0 DRC markers
      - slice 58.2%
+   * - rop_slice route 4 (the adopted port budget; ``make signoff-slice`` from a clean checkout of 71f0d9f, 14 threads)
+     - routed, ECO (42 swaps), GDS; whole sign-off and a second with ``--record``: SIGNOFF PASS, 29 and 28 passed (first try stopped at synthesis, the budget file not found beside the flow's copy of the constraints); route 3 under the same budget missed output hold by 8.3 ps at FF
+     - +11.2 ps after the ECO (-9.2 ps at global route)
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 58.5% (cell area 4,696.2 um2)
+   * - rop_top route 9 on rop_slice route 4 (``r9j``: ``r9i``'s database, GDS merged again with route 4's slice)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed (``r9i`` with route 4's views failed LVS on the slice cell, its GDS holding route 3's); flat timing passes in both modes (setup +11.2 ps at SS, hold +1.0 ps at FF), core skew 88.6 ps at SS
+     - +11.7 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - cell area 4,548.48 um2
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

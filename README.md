@@ -18,85 +18,80 @@ lower slices and the row gap, with no cell in them.
 
 ## Status
 
-`rop_slice` is **signed off**: `signoff run signoff/rop_slice.toml` ends in
-SIGNOFF PASS on the routed slice after its ECO (28 checks passed, the lock
-among them, the rest not applicable), and its figures stand in
-`runs/signoff.csv` (run record rop_slice route 3, the slice rebuilt from a
-clean checkout, whose first sign-off failed on 16 pins over the slew limit
-at FF until the ECO stage mended them). `make signoff NUM_CORES=8` from a
-clean checkout of commit bbecc02 rebuilt it with the same figures: its
-sign-off ended in SIGNOFF PASS with all 21 recorded figures matched.
+`rop_slice` is **signed off** under the port budget adopted from the flat
+run: `signoff run signoff/rop_slice.toml` ends in SIGNOFF PASS on rop_slice
+route 4 (29 checks passed, the lock among them, the rest not applicable),
+and its figures stand in `runs/signoff.csv`. Route 4 was built by `make
+signoff-slice NUM_CORES=14` from a clean checkout of commit 71f0d9f, the
+first commit whose constraint set carries the adopted budget (run record
+rop_slice route 4). Route 3, the slice of releases 1.0 and 1.1, missed the
+new budget by 8.3 ps of output hold at FF.
 
 `rop_top` is **signed off**, and so is flat timing across both levels.
-Route 9 (run record rop_top route 9), built by `make signoff`'s chain
-from a clean checkout on rop_slice route 3, was signed off after its
-first ECO (variant `r9e`, setup +3.9 ps, hold +5.6 ps), but flat timing
-then missed setup by 26.2 ps at seven endpoints: six scan inputs of the
-upper slices, whose nets reach the pins at 215 to 315 ps of slew up the
-channels where the slices' timing views take no slew, and `axi_wready`,
-whose budget counts from a later reference register in the flat run.
-The ECO stage now upsizes those scan inputs' 16 drivers and keeps a
-margin of its own on input paths; run on the same routed database
-(variant `r9i`, run record rop_top route 9, second ECO), it ends its
-whole sign-off run with `--record` in SIGNOFF PASS: 29 checks pass, among them slack (setup +11.7 ps, hold +5.6 ps), electrical, clocks, ir (1.37% and 1.46%), routing, drc and lvs.
-Flat timing on `r9i` passes in both modes at SS and FF (setup +11.1 ps
-at SS, hold +5.6 ps at FF), and core skew holds (91.2 ps at SS, 79.9 ps
-at FF). The rebudget from that flat run is recorded and not adopted. The
-RTL is frozen (see below). Open items are listed under "Open" and in
+Route 9 (run record rop_top route 9), built by `make signoff`'s chain from
+a clean checkout on rop_slice route 3, passed sign-off after its second ECO
+(variant `r9i`, run record rop_top route 9, second ECO). Route 4 of the
+slice has the same abstract, so route 9's layout stands; with route 4's
+views and its GDS merged again (variant `r9j`, run record rop_top route 9
+on rop_slice route 4) the whole sign-off run with `--record` ends in
+SIGNOFF PASS: 29 checks pass, among them slack (setup +11.7 ps, hold
++5.6 ps), electrical, clocks, ir (1.37% and 1.46%), routing, drc and lvs.
+Flat timing on that pair passes in both modes at SS and FF (setup
++11.2 ps at SS, hold +1.0 ps at FF), and core skew holds (88.6 ps at SS,
+71.3 ps at FF). The rebudget from route 9's flat run is adopted, so every
+level and flat timing are signed off under the one slice constraint set.
+The RTL is frozen (see below). Open items are listed under "Open" and in
 `signoff/pending`.
 
-Release 1.1 (`doc/release.rst`) is rop_slice route 3 with rop_top route
-9 after its second ECO (`r9i`): the top passes sign-off's release bars
-(`signoff run ... --release`: SIGNOFF PASS, 30 checks, all 22 recorded
-figures matched), the slice's stand from release 1.0 (29 checks, 21
-figures matched), the hand-off views were gathered from them (`make
-handoff-views TOP_VARIANT=r9i TOP_SIGNOFF=build/signoff_r9i`, HANDOFF
-PASS, 24 views, on commit c276121), and it lists the rebudget as its
-miss. Release 1.0 was the same slice with route 9 after its first ECO
-(`r9e`), which missed flat setup.
+Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
+after its second ECO (`r9j`), with the hand-off views gathered from them
+(`make handoff-views TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`).
+Releases 1.0 and 1.1 paired route 3 of the slice with route 9 of the top
+(`r9e`, which missed flat setup, and `r9i`), under the first budget.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +11.6 ps after the ECO's 24 swaps and one split net (route 2: +12.7 ps) | sign-off of rop_slice route 3 |
-| Hold at FF, slice | 0 | +12.1 ps (route 2: +9.0 ps) | same |
-| Slice output slew, 20 fF | 120 ps at the pin | 80.4 ps (r_valid) | sign-off of rop_slice route 2 |
-| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +11.7 ps after the second ECO (`r9e`: +3.9 ps) | sign-off of rop_top route 9 (`r9i`) |
-| Hold at FF, top | 0 | +5.6 ps (`r9e`: +5.6 ps) | sign-off of route 9 (`r9i`) |
-| Slew, top | 320 ps at SS | none over, worst 274.3 ps (`r9e`: 273.9 ps; route 6: 17 over, worst 406 ps) | sign-off of route 9 (`r9i`, electrical check) |
-| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 56.4 ps; port skew 29.4 ps against 47.15 ps (`r9e`: 56.4 and 24.7 ps) | sign-off of route 9 (`r9i`) |
-| Flat timing across both levels, SS and FF | met | met: setup +11.1 ps at SS, hold +5.6 ps at FF, shift mode passes; across the boundary setup +24.9 ps into the slices, hold +8.7 ps out of them (`r9e`: setup -26.2 ps at 7 endpoints; route 8: setup -23.9 ps, hold -12.6 ps) | `make -f scripts/measure.mk flat-timing` on route 9 (`r9i`) |
+| Core clock, slice, setup at SS, extracted, 5% OCV | 0.943 ns | WNS +11.2 ps after the ECO's 42 swaps (route 3: +11.6 ps) | sign-off of rop_slice route 4 |
+| Hold at FF, slice | 0 | +6.4 ps under the adopted budget (route 3: +12.1 ps under the first) | same |
+| Slice output slew, 20 fF | 120 ps at the pin | 75.9 ps (`r_data[43]`) | sign-off of rop_slice route 4 |
+| Core clock, top, setup at SS, extracted | 0.943 ns | WNS +11.7 ps after the second ECO (`r9e`: +3.9 ps) | sign-off of rop_top route 9 (`r9j`; `r9i` the same) |
+| Hold at FF, top | 0 | +5.6 ps (`r9i` and `r9e` the same) | sign-off of route 9 (`r9j`) |
+| Slew, top | 320 ps at SS | none over, worst 266.0 ps (`r9i`: 274.3 ps; route 6: 17 over, worst 406 ps) | sign-off of route 9 (`r9j`, electrical check) |
+| Clock slew and port skew, top | 60 ps at TT; port skew bound | worst 56.4 ps; port skew 29.4 ps against 47.15 ps (`r9e`: 56.4 and 24.7 ps) | sign-off of route 9 (`r9j`; `r9i` the same) |
+| Flat timing across both levels, SS and FF | met | met: setup +11.2 ps at SS, hold +1.0 ps at FF, shift mode passes; across the boundary setup +32.5 ps into the slices, hold +32.7 ps out of them (route 3 with `r9i`: +11.1 and +5.6 ps, across +24.9 and +8.7 ps; `r9e`: setup -26.2 ps at 7 endpoints) | `make -f scripts/measure.mk flat-timing` on route 9 (`r9j`) with rop_slice route 4 |
 | Sustained throughput | at least 12 samples a cycle | 14.78 | bench `workload`, sign-off bench check |
 | Write-out of a 32-bit tile | at most 320 cycles | 303 | bench `workload` |
 | Latency, acceptance to bank write | at most 12 cycles | 12 | bench `latency` |
 | Slice cells | limit 52,000 at synthesis | 31,609 synthesized, 35,680 placed | sign-off size check |
 | Slice outline | near 3:2 | 129.006 x 85.320 um, 1.512 | `make -f scripts/measure.mk slice-utilization` |
-| Slice utilization | 54% at start | 54.0% at start, 58.2% routed | same and sign-off |
-| SLVT share of all cells | at most 32% | 13.17% (both levels routed; `r9e` the same) | `make -f scripts/measure.mk slvt-share` on route 9 (`r9i`) |
-| Static IR drop, slice | 1.0% | 0.70% | sign-off ir check, routes 2 and 3 |
-| Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 (`r9i`) |
-| Idle power | under 15% of sustained | 5.45% (standard cells, 3.62 of 66.49 mW; `r9e` the same, route 7: 5.42%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 (`r9i`) |
-| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 (`r9e`, `r9i`) |
-| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 (`r9e`, `r9i`) |
-| Core skew across both levels | at most 100 ps | 91.2 ps at SS, 79.9 ps at FF (`r9e`: 91.2 and 80.0 ps; route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 (`r9i`) |
-| Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (`r9e` the same); with the slice's 0.70%, 2.07% and 2.16% of the 3% per rail | sign-off of route 9 (`r9i`) |
-| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (`r9e` the same) | sign-off of route 9 (`r9i`) |
+| Slice utilization | 54% at start | 54.0% at start, 58.5% routed | same and sign-off of route 4 |
+| SLVT share of all cells | at most 32% | 13.25% (both levels routed; route 3 with `r9i`: 13.17%) | `make -f scripts/measure.mk slvt-share` on route 9 (`r9j`) with rop_slice route 4 |
+| Static IR drop, slice | 1.0% | 0.58% (routes 2 and 3: 0.70%) | sign-off ir check, route 4 |
+| Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 (`r9j`) |
+| Idle power | under 15% of sustained | 5.42% (standard cells, 3.64 of 67.05 mW; route 3 with `r9i`: 5.45%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 (`r9j`) with rop_slice route 4 |
+| Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 (`r9e`, `r9i`, `r9j` with rop_slice route 4) |
+| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 (`r9e`, `r9i`, `r9j` with rop_slice route 4) |
+| Core skew across both levels | at most 100 ps | 88.6 ps at SS, 71.3 ps at FF (route 3 with `r9i`: 91.2 and 79.9 ps; route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 (`r9j`) with rop_slice route 4 |
+| Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (`r9i` and `r9e` the same); with the slice's 0.58%, 1.95% and 2.04% of the 3% per rail | sign-off of route 9 (`r9j`) |
+| Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (`r9i` and `r9e` the same) | sign-off of route 9 (`r9j`) |
 | Line and branch coverage | 90% | 100% at both levels | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (slice in rop_slice route 3's run, top in route 9's) |
+| Mutants caught | 85% of 30, 70% of 20 control | slice 28/30 and 20/20, top 28/30 and 18/20 | sign-off mutants check (slice in rop_slice route 4's run, top in route 9's `r9j` run) |
 
-The slice figures come from the sign-off run on rop_slice route 3, the
-slice rebuilt from a clean checkout with the flow and ECO of commit
-f0c93c6 (recorded in the commit that adds its run record); the output
-slew is route 2's (commit d75958f, recorded in commit 1800cbc). The top's
-figures come from route 9, made on rop_slice route 3 by the flow of
-commit 50e39e6 up to its detailed route and the ECO stage of commit
-cffd302 (variant `r9i`, run record rop_top route 9, second ECO), and from
-its whole sign-off run with `--record` (recorded in the commit that adds
-that record); the `r9e` figures in brackets are those of its first ECO
-(commit c90b1dc, recorded in commit 968d326). Flat timing, core skew,
-SLVT share, channels, the scan flush, the four-state reset simulation and
-idle power are measured on `r9i`'s sign-off netlist and parasitics with
-the scripts of the same commit. The others come from the runs named in
-`runs/`, made on the commits that added their rows.
+The slice figures come from the sign-off run on rop_slice route 4, built
+from a clean checkout of commit 71f0d9f (recorded in the commit that adds
+its run record). The top's figures come from route 9, made on rop_slice
+route 3 by the flow of commit 50e39e6 up to its detailed route and the ECO
+stage of commit cffd302 (variant `r9i`, run record rop_top route 9, second
+ECO), with its GDS merged again with route 4's slice (variant `r9j`), and
+from that variant's whole sign-off run with `--record` on route 4's views
+(recorded in the commit that adds run record rop_top route 9 on rop_slice
+route 4); the `r9i` and `r9e` figures in brackets are those of its
+earlier sign-off runs on route 3's views (commits c276121 and 968d326).
+Flat timing, core skew, SLVT share, channels, the scan flush, the
+four-state reset simulation and idle power are measured on `r9j`'s
+sign-off netlist and parasitics (the same as `r9i`'s) with route 4's,
+with the scripts of commit 71f0d9f. The others come from the runs named
+in `runs/`, made on the commits that added their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
@@ -179,7 +174,10 @@ Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
 `make slice-final` (the routed slice with its ECO, abstract and views),
 `make top-final`, `make signoff` (both levels to GDS, the whole sign-off of
-each and the project's own measurements) and `make handoff` (both levels
+each and the project's own measurements; each level's flow runs with
+the thread count pinned in `SLICE_CORES` and `TOP_CORES`, 14 each, since
+the placers follow it, and a finished level or sign-off run is skipped
+while the sha256 of its inputs is unchanged) and `make handoff` (both levels
 built and signed off, then `make handoff-views`, which gathers GDS, LEF,
 Liberty at three corners, netlist, SPEF and SDC by mode of both levels in
 `build/handoff` with a manifest, from the routed top of `TOP_VARIANT`, and
@@ -207,30 +205,24 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
-- The rebudget from the flat run on route 9 after its second ECO is
-  recorded in `doc/budgets.rst` and not adopted: with the 30 ps margin it
-  gives the top, it leaves the slice negative slack in all seven of its
-  port groups (hold of the resolve link -50.9 ps at FF, setup of the scan
-  inputs -30.4 ps at SS, the others -2 to -14 ps), so adoption needs a new
-  slice layout under it, its views and another top route. Under the first
-  budget, which both levels sign off with, the top takes more than the
-  budget at five groups, and the slice's side covers each, as flat timing
-  shows.
-- Releases 1.0 and 1.1 (`doc/release.rst`) name route 9 (`r9e`, `r9i`)
-  and rop_slice route 3. Their `make signoff` run from a clean checkout
-  (commit f0c93c6) was not one unbroken run: its top ECO died with the
-  session that ran it and was run again on the kept routed database,
-  with two fixes for `r9e` and the ECO of commit cffd302 for `r9i`. A run from a clean checkout of commit bbecc02
-  (`NUM_CORES=8`, 01:54 to 05:47 UTC) rebuilt and signed off the slice
-  with the recorded figures in about three hours, and took the top
-  through global route, where it was stopped: its top is not route 9.
-  Route 9 was built with 14 threads, and the top's global placement
-  follows the thread count (its timing-driven step came at iteration 334
-  with 14 threads and 333 with 8), so the top diverged there, and at
-  global route it read setup +10.2 ps with 181 hold buffers where route
-  9 read -3.4 ps with 234. A repeat of route 9 needs `NUM_CORES=14`; the
-  top's detailed route alone took 4 hours 49 minutes, so the whole chain
-  takes about nine hours.
+- No release rests yet on one `make signoff` run from a clean checkout.
+  Releases 1.0 and 1.1 named route 9, whose chain from a clean checkout
+  (commit f0c93c6) lost its top ECO with the session that ran it, and
+  whose ECO was run again on the kept routed database. Release 1.2 adds
+  rop_slice route 4, which is such a run's slice (commit 71f0d9f), and
+  keeps route 9 of the top, built on route 3's views. `make signoff
+  NUM_CORES=14` has begun the top afresh on route 4's views in the same
+  checkout, and its figures are not in yet. The make steps keep the sha256 of their inputs, so a later `make
+  signoff` in the same folder skips each finished level and resumes the
+  top's flow at the stage that was cut off. The chain takes about nine
+  hours, more than one working session, and the top's detailed route
+  alone took 4 hours 49 minutes on route 9.
+- Against the adopted budget, the flat run leaves two group figures on
+  the slice's side negative although every path passes: the scan inputs
+  of the upper slices at 8 ps of setup (their 226 ps of slew up the
+  channels against the constraint set's BUFx2) and the resolve outputs at
+  13 ps of hold at FF (the wider early-to-late spread of the top's clock
+  path); `doc/budgets.rst` gives both.
 - In shift mode OpenSTA passes no clock through a clock gate whose test
   enable is held at 1, so flat timing in shift mode times only ungated
   registers (sign-off itself times them), and the budgets use the func
