@@ -220,8 +220,12 @@ route 4's figures (``signoff run signoff/rop_slice.toml --release``)::
 
     SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with all 21 recorded figures matched. The top's release bars on
-``r9j`` had not finished when this was written.
+with all 21 recorded figures matched, and those of the top on the same
+checkout (``signoff run signoff/rop_top.toml -D variant=r9j --release``)::
+
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with all 22 recorded figures matched.
 
 On the two levels' sign-off netlists and parasitics (run record rop_top
 route 9 on rop_slice route 4), flat timing passes in both modes at SS and

@@ -372,6 +372,14 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0
      - 0 router violations, 0 DRC markers, LVS clean
      - cell area 4,548.48 um2
+   * - rop_top route 10 (``make signoff NUM_CORES=14`` on the clean checkout of 71f0d9f that built rop_slice route 4, on route 4's views)
+     - global route, 124 hold buffers; the detailed route was running when this row was written
+     - +14.8 ps at global route (route 9: -3.4 ps)
+     -
+     - +6.1 ps
+     - 0
+     -
+     -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

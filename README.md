@@ -44,8 +44,11 @@ The RTL is frozen (see below). Open items are listed under "Open" and in
 `signoff/pending`.
 
 Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
-after its second ECO (`r9j`), with the hand-off views gathered from them
-(`make handoff-views TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`).
+after its second ECO (`r9j`). Both pass sign-off's release bars
+(`signoff run ... --release`: SIGNOFF PASS, 29 checks with 21 recorded
+figures matched for the slice, 30 checks with 22 for the top), and the
+hand-off views were gathered from them (`make handoff-views
+TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`, HANDOFF PASS, 24 views).
 Releases 1.0 and 1.1 paired route 3 of the slice with route 9 of the top
 (`r9e`, which missed flat setup, and `r9i`), under the first budget.
 
