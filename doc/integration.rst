@@ -404,7 +404,7 @@ Hand-off views
 of each and assembles the views in ``build/handoff``. ``make handoff-views
 TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` assembled them from route
 9's build after its second ECO, rop_slice route 4 and their sign-off runs
-(HANDOFF PASS, 24 views, manifest on commit 71f0d9f; release 1.1's on
+(HANDOFF PASS, 24 views, manifest on commit d6e1be7; release 1.1's on
 ``r9i``, commit c276121, and release 1.0's on ``r9e``, commit 01631e7). It
 fails when a view is missing or empty, when a GDS, the slice's abstract or
 a mode's constraints differ from the files that sign-off read, or when a

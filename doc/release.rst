@@ -236,10 +236,9 @@ and at most 11.826 um wide, all 36 scan chains flush, the four-state reset
 simulation passes its 4,860 checks, and idle power is 5.42% of sustained.
 
 The hand-off views were gathered by ``make handoff-views
-TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` (HANDOFF PASS, 24 views),
-on a checkout of commit 71f0d9f whose only change was ``runs/signoff.csv``
-with route 4's and ``r9j``'s recorded figures; the manifest names each
-file with its size and sha256.
+TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` on commit d6e1be7
+(HANDOFF PASS, 24 views); the manifest names each file with its size and
+sha256.
 
 Listed misses:
 

@@ -48,7 +48,8 @@ after its second ECO (`r9j`). Both pass sign-off's release bars
 (`signoff run ... --release`: SIGNOFF PASS, 29 checks with 21 recorded
 figures matched for the slice, 30 checks with 22 for the top), and the
 hand-off views were gathered from them (`make handoff-views
-TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`, HANDOFF PASS, 24 views).
+TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`, HANDOFF PASS, 24 views,
+manifest on commit d6e1be7).
 Releases 1.0 and 1.1 paired route 3 of the slice with route 9 of the top
 (`r9e`, which missed flat setup, and `r9i`), under the first budget.
 
@@ -171,7 +172,10 @@ runs, 55 minutes, exit status 0; on a clean checkout of 2f1f405 (route
 and an ECO, 51 minutes, exit status 0; on a clean checkout of 6efe8f3
 on 12 cores, 45 minutes, exit status 0; on a clean checkout of c276121
 (the top's second ECO and its records) on 3 cores beside a sign-off run,
-52 minutes, exit status 0.
+52 minutes, exit status 0; on a clean checkout of f423b19 (the adopted
+budget, rop_slice route 4 and the records of `r9j`) on 3 cores beside two
+sign-off runs and a top route, about 57 minutes, through the last unit
+bench with no failing step (its exit status was not captured).
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
