@@ -173,10 +173,10 @@ slice must close the rest in its own layout.
 
 The slice's slack under the new budget is what its own sign-off will see,
 except for the difference between the BUFx2 driver and 20 fF load of the
-constraint set and the real ones. Where the top's latest figure plus the
-margin passes the slice's setup limit, no budget closes both sides, and the
-record shows the negative slack on the slice's side. The top or the slice
-must then change, and the budget is not moved to hide it.
+constraint set and the real ones, and for the clock path in the top. Where
+a window is closed, no budget closes both sides, and the record shows the
+negative slack on the slice's side. The slice must then change, and the
+budget is not moved to hide it.
 
 Note that the port which takes most from the top sets the budget of its
 whole group. A port with a short path on the top's side but a long one in
@@ -185,8 +185,11 @@ its own window is open. Such a case is closed in the slice or the top, or
 the port gets a group of its own.
 
 The new budget replaces the group's delays in the slice constraint set and
-the port entries of the slice's sign-off setup. Both levels and the flat run
-are then timed again.
+the port entries of the slice's sign-off setup: ``scripts/measure/budgets.tcl``
+writes both as files (``rop_slice_budgets.sdc`` and ``rop_slice_ports.toml``
+in its output folder), and they are copied between the generated markers of
+``constraints/rop_slice.sdc`` and into ``signoff/rop_slice.toml``. Both
+levels and the flat run are then timed again.
 
 Earlier working figure
 ----------------------
