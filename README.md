@@ -22,9 +22,8 @@ lower slices and the row gap, with no cell in them.
 run: `signoff run signoff/rop_slice.toml` ends in SIGNOFF PASS on rop_slice
 route 4 (29 checks passed, the lock among them, the rest not applicable),
 and its figures stand in `runs/signoff.csv`. Route 4 was built by `make
-signoff-slice NUM_CORES=14` from a clean checkout of commit 71f0d9f, the
-first commit whose constraint set carries the adopted budget (run record
-rop_slice route 4). Route 3, the slice of releases 1.0 and 1.1, missed the
+signoff-slice NUM_CORES=14` from a clean checkout of commit 71f0d9f (run
+record rop_slice route 4). Route 3, the slice of releases 1.0 and 1.1, missed the
 new budget by 8.3 ps of output hold at FF.
 
 `rop_top` is **signed off**, and so is flat timing across both levels.
