@@ -174,7 +174,9 @@ on 12 cores, 45 minutes, exit status 0; on a clean checkout of c276121
 52 minutes, exit status 0; on a clean checkout of f423b19 (the adopted
 budget, rop_slice route 4 and the records of `r9j`) on 3 cores beside two
 sign-off runs and a top route, about 57 minutes, through the last unit
-bench with no failing step (its exit status was not captured).
+bench with no failing step (its exit status was not captured); on a clean
+checkout of 23517ff (release 1.2's records) on 4 cores beside a top
+route, 57 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
