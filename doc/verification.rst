@@ -42,9 +42,20 @@ Runs
        window; it prints the windows that power and idle power use
    * - ``random``
      - random tiles, states and stalls from seed 1
+   * - ``idle_reset_core``, ``idle_reset_ring``, ``idle_reset_both``
+     - a settled unit reset for 40 ns, then a ``STATUS`` read at every ring
+       cycle for 200 cycles from the eighth after the release, each of which
+       must read idle, and ``frag_ready`` high within 100 ring cycles of the
+       last read
+   * - ``reset_handshakes``
+     - eight core resets at random points of a clk cycle, with a tile
+       writing out, the next streaming in and every AXI ready high
 
 Beside the scoreboard the bench checks, in every run, that no output leaves
-its idle value in reset, that each word job writes its bank once, that a
+its idle value in reset, that ``frag_ready``, ``axi_awvalid``, ``axi_wvalid``
+and ``axi_bready`` are low at every clk edge at which ``rst_n`` is low (the
+first edge of a reset and those of power-up included, with both resets
+falling at time zero), that each word job writes its bank once, that a
 bank is read only for a word its tile wrote or by the resolve, that no bank
 is touched in core reset and that no bank is clocked while the unit is idle.
 

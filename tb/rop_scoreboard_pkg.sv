@@ -45,6 +45,8 @@ package rop_scoreboard_pkg;
   realtime     last_accept_time = 0.0;
   realtime     last_quad_accept_time = 0.0;
   realtime     last_reset_release_time = 0.0;
+  bit          refresh_applying = 0;  // a reset has ended and frag_ready has not yet risen
+  realtime     refresh_applied_time = 0.0;
   bit          core_in_reset    = 1;
   bit          ring_in_reset    = 1;
 
@@ -273,6 +275,9 @@ package rop_scoreboard_pkg;
     if (now - last_accept_time < 80.0 || now - last_ring_write_time < 80.0)
       return 0;
     if (now - last_reset_release_time < 400.0)
+      return 0;
+    // The configuration beats of the refresh follow frag_ready by a few cycles
+    if (refresh_applying || now - refresh_applied_time < 80.0)
       return 0;
     return 1;
   endfunction

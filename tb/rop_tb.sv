@@ -12,8 +12,8 @@ module rop_tb;
 
   reg clk        = 1'b0;
   reg ring_clk   = 1'b0;
-  reg rst_n      = 1'b0;
-  reg ring_rst_n = 1'b0;
+  reg rst_n      = 1'b1;
+  reg ring_rst_n = 1'b1;
   reg test_mode  = 1'b0;
   reg scan_en    = 1'b0;
   reg [35:0] scan_in = 36'h0;
@@ -37,6 +37,14 @@ module rop_tb;
   wire [47:0]  ring_in_data;
   wire         ring_out_valid;
   wire [47:0]  ring_out_data;
+
+  // Both resets fall at time zero, as a pin that powers up unknown and is driven low does. A pin
+  // that starts low gives no edge, so the asynchronous reset of the synchronizers would act only
+  // at their first clock edge.
+  initial begin
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   initial begin
     int unsigned period_ps;
@@ -138,20 +146,53 @@ module rop_tb;
     ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
   end
 
+  // The handshakes are read at the rising edge itself, as the flop that takes them sees them, so
+  // the first edge of every core reset is judged, and so are those of power-up. One report is
+  // made for each reset.
+  int unsigned handshake_edge       = 0;  // edge of the present core reset, 1 at the first
+  int unsigned handshake_edges      = 0;  // edges judged in core reset
+  int unsigned power_up_edges       = 0;  // of which before the first release
+  bit          handshake_failed     = 0;
+  bit          core_reset_released  = 0;
+
+  always @(posedge clk) begin
+    string high;
+    string reset_name;
+    if (rst_n) begin
+      handshake_edge      = 0;
+      handshake_failed    = 0;
+      core_reset_released = 1;
+    end else begin
+      handshake_edge++;
+      handshake_edges++;
+      if (!core_reset_released)
+        power_up_edges++;
+      high = "";
+      if (frag_ready !== 1'b0)
+        high = {high, ", frag_ready"};
+      if (axi_awvalid !== 1'b0)
+        high = {high, ", axi_awvalid"};
+      if (axi_wvalid !== 1'b0)
+        high = {high, ", axi_wvalid"};
+      if (axi_bready !== 1'b0)
+        high = {high, ", axi_bready"};
+      if (high != "" && !handshake_failed) begin
+        reset_name = core_reset_released ? "a core reset" : "the power-up reset";
+        fail($sformatf("%s high at clk edge %0d of %s", high.substr(2, high.len() - 1),
+                       handshake_edge, reset_name));
+        handshake_failed = 1;
+      end
+    end
+  end
+
   always @(negedge clk) begin
     if (monitor_on) begin
-      if (!rst_n && core_reset_edges >= 1) begin
-        if (frag_ready)
-          fail("frag_ready high in core reset");
-        if (axi_awvalid)
-          fail("axi_awvalid high in core reset");
-        if (axi_wvalid)
-          fail("axi_wvalid high in core reset");
-        if (axi_bready)
-          fail("axi_bready high in core reset");
-      end
       if (!ring_rst_n && ring_reset_edges >= 2 && frag_ready)
         fail($sformatf("frag_ready high %0d cycles into a ring reset", ring_reset_edges));
+    end
+    if (refresh_applying && rst_n && ring_rst_n && frag_ready) begin
+      refresh_applying     = 0;
+      refresh_applied_time = $realtime;
     end
     note_status($realtime);
   end
@@ -304,6 +345,7 @@ module rop_tb;
     end
     last_reset_release_time = $realtime;
     refresh_pending         = 1;
+    refresh_applying        = 1;
     if (core)
       start_bank_count();
   endtask
@@ -621,6 +663,10 @@ module rop_tb;
       "reset_core": test_reset(1, 0);
       "reset_ring": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
+      "idle_reset_core": test_idle_reset(1, 0);
+      "idle_reset_ring": test_idle_reset(0, 1);
+      "idle_reset_both": test_idle_reset(1, 1);
+      "reset_handshakes": test_reset_handshakes();
       "latency":    test_latency();
       "workload":   test_workload();
       "random":     test_random();
@@ -1488,6 +1534,139 @@ module rop_tb;
       send_tile(2'd0, quads);
       test_mode_resets();
     end
+    finish_test();
+  endtask
+
+  // STATUS THROUGH THE REFRESH AFTER A RESET
+  // The reads come at every ring cycle, so the refresh may still be under way at all of them.
+  // No tile is open or owed and no slice is busy, and the words that the refresh loads count only
+  // once it has been applied, so every read must show idle.
+  task automatic test_idle_reset(bit core, bit ring);
+    bit [159:0]   quads [$];
+    bit [31:0]    status;
+    int unsigned  tags [$];
+    ring_result_t result;
+    int unsigned  idle_reads;
+    bit           reported;
+    realtime      reads_end;
+    realtime      deadline;
+    string        kind;
+    kind = core ? (ring ? "both resets" : "a core reset") : "a ring reset";
+    start_unit();
+    program_descriptors();
+    program_random_states();
+    settle();
+    quads.delete();
+    random_quads(quads, 64, 60, 8'hFF);
+    send_tile(2'd0, quads);
+    wait_quiet();
+    ring_drain();
+    cycles(200);
+    ring_read(ADDR_STATUS, status);
+    if (!status[0])
+      fail("STATUS idle low on a settled unit before the reset");
+
+    // shortest reset, then a read at every ring edge from the eighth after the release
+    pulse_resets(core, ring, 40.0);
+    repeat (7) @(posedge ring_clk);
+    for (int r = 0; r < 200; r++)
+      tags.push_back(ring_post(make_flit(1'b0, 1'b0, 4'd0, ADDR_STATUS, 32'h0), 1, 1));
+    idle_reads = 0;
+    reported   = 0;
+    reads_end  = $realtime;
+    foreach (tags[r]) begin
+      ring_wait(tags[r], result);
+      reads_end = result.served_time;
+      if (!result.served)
+        continue;
+      if (result.dut_output[0]) begin
+        idle_reads++;
+      end else if (!reported) begin
+        fail($sformatf("STATUS read at ring edge %0d after %s returned idle 0 with no work in the unit",
+                       r + 8, kind));
+        reported = 1;
+      end
+    end
+    $display("NOTE %0d of 200 STATUS reads after %s returned idle 1", idle_reads, kind);
+
+    // 100 ring cycles are ample for the refresh of every register
+    deadline = reads_end + 100 * ring_period;
+    while (!frag_ready && $realtime < deadline)
+      cycles(1);
+    if (!frag_ready)
+      fail($sformatf("frag_ready still low 100 ring cycles after the last STATUS read, after %s",
+                     kind));
+    else
+      $display("NOTE frag_ready high %0.1f ns after the last STATUS read", $realtime - reads_end);
+
+    // the unit takes a tile again
+    if (ring) begin
+      program_descriptors();
+      program_random_states();
+      settle();
+    end
+    quads.delete();
+    random_quads(quads, 64, 60, 8'hFF);
+    send_tile(2'd1, quads);
+    finish_test();
+  endtask
+
+  // CORE RESETS AGAINST THE HANDSHAKES
+  // A tile writes out while the next one streams in, with every AXI ready high and a beat always
+  // on the fragment port, and rst_n falls at a random point of a clk cycle. The port monitor
+  // judges every edge of each reset.
+  task automatic test_reset_handshakes();
+    bit [159:0]  quads [$];
+    int unsigned resets;
+    int unsigned target;
+    int unsigned beats_before;
+    int unsigned waited;
+    realtime     start;
+    start_unit();
+    program_descriptors();
+    program_random_states();
+    settle();
+    resets = 8;
+    for (int r = 0; r < resets; r++) begin
+      quads.delete();
+      raster_quads(quads, 80, 8'hFF);
+      send_tile(2'(r % 3), quads);
+      quads.delete();
+      raster_quads(quads, 80, 8'hFF);
+      send_tile(2'((r + 1) % 3), quads);
+
+      // W beats and fragment beats both moving
+      target = random_range(1, 160);
+      beats_before = w_beats_taken;
+      waited = 0;
+      cycles(1);
+      while (!(w_beats_taken >= target && w_beats_taken != beats_before
+               && frag_queue.size() != 0)) begin
+        if (waited > 20000) begin
+          fail("no W beat and fragment beat in flight together");
+          break;
+        end
+        beats_before = w_beats_taken;
+        cycles(1);
+        waited++;
+      end
+      wait_until($realtime + clk_period * random_range(0, 999) / 1000.0);
+      assert_resets(1, 0);
+      start = $realtime;
+
+      // the sender keeps a beat on the port through the reset
+      send(tile_start_beat(2'd3));
+      quads.delete();
+      random_quads(quads, 32, 60, 8'hFF);
+      foreach (quads[i])
+        send(quads[i]);
+      wait_until(start + 40.0);
+      release_resets(1, 0);
+      send(tile_end_beat());
+    end
+    wait_quiet();
+    $display("NOTE %0d core resets in traffic; handshakes judged at %0d clk edges in core reset, %0d of them at power-up",
+             resets, handshake_edges, power_up_edges);
     finish_test();
   endtask
 

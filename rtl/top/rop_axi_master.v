@@ -14,16 +14,16 @@ module rop_axi_master (
   input  wire [127:0] beat_data,
   input  wire         beat_last,
   output wire         beat_ready,
-  output reg          axi_awvalid,
+  output wire         axi_awvalid,
   input  wire         axi_awready,
   output wire [31:0]  axi_awaddr,
   output wire [7:0]   axi_awlen,
-  output reg          axi_wvalid,
+  output wire         axi_wvalid,
   input  wire         axi_wready,
   output reg  [127:0] axi_wdata,
   output reg          axi_wlast,
   input  wire         axi_bvalid,
-  output reg          axi_bready,
+  output wire         axi_bready,
   input  wire [1:0]   axi_bresp,
   input  wire         error_clear,
   output reg          status_error,
@@ -40,14 +40,17 @@ module rop_axi_master (
   reg  [24:0]  row_address;           // bits 31:7 of the next row's burst
   reg  [1:0]   bursts_addressed;      // addressed bursts not yet merged
   reg  [6:0]   bursts_outstanding;    // addressed bursts without a response
+  reg          address_valid;
   reg  [24:0]  burst_address;
   reg          burst_long;
 
+  reg          write_valid;
   reg          skid_valid;
   reg          merge_ready;           // copy of the empty skid register for the merge
   reg  [127:0] skid_data;
   reg          skid_last;
 
+  reg          response_ready;
   reg          response_taken;
   reg          response_error;
   reg  [4:0]   response_row;
@@ -61,7 +64,7 @@ module rop_axi_master (
   // the merge, so that an address never waits long for its data.
   wire [1:0]  address_tile = address_pointer[1:0];
   wire        tile_ready = (address_pointer != push_pointer) & closed[address_tile];
-  wire        address_load = !axi_awvalid & tile_ready & (bursts_addressed != 2'd2) & (bursts_outstanding != OUTSTANDING_LIMIT);
+  wire        address_load = !address_valid & tile_ready & (bursts_addressed != 2'd2) & (bursts_outstanding != OUTSTANDING_LIMIT);
   wire [24:0] tile_base = entry_base[25*address_tile +: 25];
   wire [8:0]  tile_pitch = entry_pitch[9*address_tile +: 9];
   wire        tile_long = entry_format[2*address_tile +: 2] != FORMAT_RGB565;
@@ -90,13 +93,13 @@ module rop_axi_master (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      axi_awvalid <= 1'b0;
+      address_valid <= 1'b0;
       address_pointer <= 3'd0;
       address_row <= 5'd0;
       bursts_addressed <= 2'd0;
       bursts_outstanding <= 7'd0;
     end else begin
-      axi_awvalid <= address_load | axi_awvalid & !axi_awready;
+      address_valid <= address_load | address_valid & !axi_awready;
       if (address_load) begin
         address_row <= address_row + 5'd1;
         if (address_row == 5'd31)
@@ -114,7 +117,7 @@ module rop_axi_master (
   // merge is a copy of the empty skid register, so axi_wready only reaches
   // local flops and the long path to the merge starts at a lightly loaded flop.
   wire take = beat_valid & !skid_valid;
-  wire output_free = !axi_wvalid | axi_wready;
+  wire output_free = !write_valid | axi_wready;
 
   assign beat_ready = merge_ready;
 
@@ -127,7 +130,7 @@ module rop_axi_master (
 
   rop_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (beat_valid & !skid_valid & axi_wvalid),
+    .enable     (beat_valid & !skid_valid & write_valid),
     .test_enable(test_mode),
     .gclk       (skid_clk)
   );
@@ -143,12 +146,12 @@ module rop_axi_master (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      axi_wvalid <= 1'b0;
+      write_valid <= 1'b0;
       axi_wlast <= 1'b0;
       skid_valid <= 1'b0;
       merge_ready <= 1'b0;
     end else begin
-      axi_wvalid <= !output_free | skid_valid | take;
+      write_valid <= !output_free | skid_valid | take;
       skid_valid <= !output_free & (skid_valid | take);
       merge_ready <= output_free | !(skid_valid | take);
       if (output_free & (skid_valid | beat_valid))
@@ -159,15 +162,15 @@ module rop_axi_master (
   // WRITE RESPONSES
   always @(posedge clk) begin
     if (!rst_n) begin
-      axi_bready <= 1'b0;
+      response_ready <= 1'b0;
       response_taken <= 1'b0;
       response_error <= 1'b0;
       response_row <= 5'd0;
       tiles_done <= 16'd0;
       status_error <= 1'b0;
     end else begin
-      axi_bready <= 1'b1;
-      response_taken <= axi_bvalid & axi_bready;
+      response_ready <= 1'b1;
+      response_taken <= axi_bvalid & response_ready;
       response_error <= axi_bresp != 2'b00;
       if (response_taken) begin
         response_row <= response_row + 5'd1;
@@ -182,5 +185,12 @@ module rop_axi_master (
   end
 
   assign write_idle = bursts_outstanding == 7'd0;
+
+  // HANDSHAKE OUTPUTS
+  // The synchronizer's output falls as soon as rst_n is asserted, so no
+  // transfer is made at the first clk edge of a reset, nor before the first one.
+  assign axi_awvalid = address_valid & rst_n;
+  assign axi_wvalid = write_valid & rst_n;
+  assign axi_bready = response_ready & rst_n;
 
 endmodule

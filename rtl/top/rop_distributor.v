@@ -128,7 +128,9 @@ module rop_distributor (
       config_valid <= config_load | config_valid & !config_send;
   end
 
-  assign config_busy = config_valid | pending_any;
+  // Words that a refresh has loaded wait for it to be applied, and are no
+  // work of the unit's until then
+  assign config_busy = configured & (config_valid | pending_any);
 
   // TILE DESCRIPTOR OF A WAITING TILE START
   wire [1:0]  start_descriptor = head_payload[1:0];

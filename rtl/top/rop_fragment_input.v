@@ -5,7 +5,7 @@ module rop_fragment_input (
   input  wire         test_mode,
   input  wire         configured,
   input  wire         frag_valid,
-  output reg          frag_ready,
+  output wire         frag_ready,
   input  wire [159:0] frag_data,
   input  wire         head_pop,
   output reg          head_valid,
@@ -21,6 +21,7 @@ module rop_fragment_input (
   wire unused_reserved = ^frag_data[157:155];
 
   reg          skid_valid;
+  reg          ready_flag;
   reg  [1:0]   skid_type;
   reg  [154:0] skid_payload;
 
@@ -73,13 +74,17 @@ module rop_fragment_input (
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      frag_ready <= 1'b0;
+      ready_flag <= 1'b0;
     end else begin
       head_valid <= !head_free | skid_valid | incoming;
       skid_valid <= skid_next;
-      frag_ready <= configured & !skid_next;
+      ready_flag <= configured & !skid_next;
     end
   end
+
+  // The synchronizer's output falls as soon as rst_n is asserted, so no beat
+  // is taken at the first clk edge of a reset, nor before the first one.
+  assign frag_ready = ready_flag & rst_n;
 
   assign holding = head_valid | skid_valid;
 

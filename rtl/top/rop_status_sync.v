@@ -14,7 +14,9 @@ module rop_status_sync (
 
   // CORE SIDE
   // Each crossing bit leaves a flip-flop. The count crosses in Gray code,
-  // which is safe because it steps by one at most once per 256 core cycles.
+  // which is safe because it steps by one at most once in 32 core cycles (a
+  // tile has a write response for each of its 32 rows), so no more than one
+  // bit is changing at any ring clock edge.
   reg        idle_level;
   reg        error_level;
   reg [15:0] done_gray;

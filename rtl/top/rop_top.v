@@ -691,7 +691,7 @@ module rop_top (
   // IDLE STATUS
   always @(posedge clk) begin
     if (!core_rst_n)
-      status_idle <= 1'b0;
+      status_idle <= 1'b1;
     else
       status_idle <= !input_holding & !config_busy & credits_home & (busy == 8'd0) & queue_empty & write_idle;
   end
