@@ -14,11 +14,11 @@ TOP_MAKE   = $(MAKE) --no-print-directory -f flow/rop_top.mk NUM_CORES=$(TOP_COR
 SLICE_PLACED = build/rop_slice/results/asap7/rop_slice/ci/3_place.odb
 TOP_SYNTH    = build/rop_top/results/asap7/rop_top/base/1_2_yosys.v
 
-.PHONY: ci ci-rtl ci-flow ci-early unit bench model slice top slice-final top-final \
+.PHONY: ci ci-rtl ci-flow ci-early unit bench model views-ocv slice top slice-final top-final \
         signoff signoff-slice signoff-top measure handoff clean
 
 # CONTINUOUS INTEGRATION
-ci: ci-flow ci-rtl ci-early unit
+ci: ci-flow ci-rtl ci-early unit views-ocv
 
 ci-rtl:
 	$(SIGNOFF) run signoff/rop_slice.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_rtl
@@ -46,6 +46,10 @@ bench:
 
 model:
 	model/murphi/check.sh
+
+# A block's timing view against flat derated timing, on a small case
+views-ocv:
+	tests/cases/views_ocv/run.sh
 
 # IMPLEMENTATION
 slice:

@@ -30,6 +30,8 @@ set_load 5 [all_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # DERATES
+# The cell derates also scale the delay arcs of the slice views. Their setup and hold arcs were
+# timed with the slice's own derates when the views were written, and take none here.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -13,7 +13,17 @@ source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(VIEW_PROPAGATED)] && $::env(VIEW_PROPAGATED) == 1} {
   set ::clock_tree_built 1
 }
+# Port delays stay out. write_timing_model sets them aside, and the setup and hold arcs are timed
+# again below with delays of their own, which OpenSTA cannot set over one with a reference pin.
+rename set_input_delay view_set_input_delay
+rename set_output_delay view_set_output_delay
+proc set_input_delay {args} {}
+proc set_output_delay {args} {}
 read_sdc $::env(VIEW_SDC)
+rename set_input_delay {}
+rename set_output_delay {}
+rename view_set_input_delay set_input_delay
+rename view_set_output_delay set_output_delay
 
 # Routed wires are extracted, placed ones estimated
 if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "extract"} {
@@ -30,4 +40,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 set name $::env(DESIGN_NAME)_$::env(VIEW_SUFFIX)
-write_timing_model -library_name $name $::env(ABSTRACT_DIR)/$name.lib
+set lib_file $::env(ABSTRACT_DIR)/$name.lib
+write_timing_model -library_name $name $lib_file
+
+# write_timing_model leaves the derates out, so the setup and hold arcs are timed again with them
+source [file join [file dirname [info script]] view_checks.tcl]
+derate_view_checks $lib_file
