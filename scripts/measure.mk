@@ -57,7 +57,6 @@ FLAT_MODES       ?= func shift
 FLAT_CORNERS     ?= SS FF
 FLAT_SLICES      ?= u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
 FLAT_SDC         ?= $(MEASURE_ROOT)/constraints/rop_top_%.sdc
-FLAT_REQUIRE_MET ?= 0
 SKEW_MODE        ?= func
 
 # Loaded drivers and loads that the SPEF files may leave without parasitics before the run stops
@@ -94,7 +93,7 @@ $(FLAT_OUT)/%/session.csv: $(FLAT_INPUTS) $(MEASURE_SCRIPTS)/flat_session.tcl
 
 flat-timing: $(addsuffix /session.csv,$(FLAT_SESSIONS))
 	$(TCLSH) $(MEASURE_SCRIPTS)/flat_timing.tcl --parasitics $(FLAT_PARASITICS) --out $(FLAT_OUT) \
-	  $(if $(filter 1,$(FLAT_REQUIRE_MET)),--require-met) $(FLAT_SESSIONS)
+	  $(FLAT_SESSIONS)
 
 # CORE SKEW
 
@@ -261,6 +260,8 @@ self-test:
 	  SLICE_SPEF=$(SELF_TEST_CASES)/flat_session/rop_slice.spef TOP_SPEF=$(SELF_TEST_CASES)/flat_session/rop_top.spef)
 	@$(call expect_failure,flat_timing,is not a number,$(TCLSH) $(MEASURE_SCRIPTS)/flat_timing.tcl \
 	  --out $(SELF_TEST_OUT)/flat_timing $(SELF_TEST_CASES)/flat_timing/func_SS)
+	@$(call expect_failure,flat_timing_negative,func_SS setup all slack -12.4 ps,$(TCLSH) $(MEASURE_SCRIPTS)/flat_timing.tcl \
+	  --out $(SELF_TEST_OUT)/flat_timing_negative $(SELF_TEST_CASES)/flat_timing_negative/func_SS)
 	@$(call expect_failure,core_skew,core skew across both levels,$(TCLSH) $(MEASURE_SCRIPTS)/core_skew.tcl \
 	  --limit $(CORE_SKEW_LIMIT_PS) --slices "$(FLAT_SLICES)" --out $(SELF_TEST_OUT)/core_skew \
 	  $(SELF_TEST_CASES)/core_skew/func_SS)

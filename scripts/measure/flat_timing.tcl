@@ -1,20 +1,18 @@
 package require csv
 
-set require_met 0
 set parasitics extracted
 set out ""
 set sessions {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
   set argument [lindex $argv $index]
   switch -- $argument {
-    --require-met { set require_met 1 }
     --parasitics { set parasitics [lindex $argv [incr index]] }
     --out { set out [lindex $argv [incr index]] }
     default { lappend sessions $argument }
   }
 }
 if {$out eq "" || [llength $sessions] == 0} {
-  puts stderr "usage: flat_timing.tcl \[--require-met\] \[--parasitics KIND\] --out DIR SESSION_DIR..."
+  puts stderr "usage: flat_timing.tcl \[--parasitics KIND\] --out DIR SESSION_DIR..."
   exit 2
 }
 
@@ -122,13 +120,11 @@ dict for {name result} $results {
   if {[dict get $info parasitics] ne $parasitics} {
     fail "$name was timed with parasitics '[dict get $info parasitics]', this run asks for '$parasitics'"
   }
-  if {$require_met} {
-    dict for {check scopes} $timing {
-      dict for {scope values} $scopes {
-        set slack [lindex $values 0]
-        if {[number $slack] && $slack < 0} {
-          fail [format "%s %s %s slack %s ps at %s" $name $check $scope $slack [lindex $values 4]]
-        }
+  dict for {check scopes} $timing {
+    dict for {scope values} $scopes {
+      set slack [lindex $values 0]
+      if {[number $slack] && $slack < 0} {
+        fail [format "%s %s %s slack %s ps at %s" $name $check $scope $slack [lindex $values 4]]
       }
     }
   }
