@@ -193,8 +193,13 @@ Resets
   side, and ``frag_ready`` stays low until they have been applied. The
   refresh walks 34 word addresses, one a ring cycle, behind the two-flop
   synchronizer, so ``frag_ready`` rises about 36 ``ring_clk`` cycles
-  (180 ns) after the later release. Host flits go first and make it longer.
-  A ring reset alone holds ``frag_ready`` low from its start.
+  (180 ns) after the later release. The refresh waits one ring cycle for
+  each flit that the unit serves, reads included, but not for flits for the
+  other unit, so ``frag_ready`` stays low for as long as the host sends the
+  unit a flit at every ring cycle.
+* After a ring reset alone ``frag_ready`` falls within two ``clk`` edges of
+  the start of the reset, and a beat taken at those edges waits for the
+  refresh.
 * ``rst_n`` and ``ring_rst_n`` are timed only to arrive within one core
   period (943 ps), with no hold check.
 * With ``test_mode`` high, both resets bypass their synchronizers.
@@ -239,8 +244,10 @@ setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
      - 2.0 ns
      - 7.97 ns
 
-``frag_ready`` comes straight from a register, and the AXI outputs come from
-a register stage at the east edge. ``test_mode`` and ``scan_en`` are static
+``frag_ready`` comes from a register, and the AXI outputs from a register
+stage at the east edge. ``frag_ready``, ``axi_awvalid``, ``axi_wvalid`` and
+``axi_bready`` then pass one AND gate with the core reset, which holds them
+low from the assertion of ``rst_n``. ``test_mode`` and ``scan_en`` are static
 in every mode and have no budget. Setup of route 9 is met at every corner
 (+11.7 ps at SS), and hold at FF (+5.6 ps).
 
@@ -353,8 +360,9 @@ from the mean clock arrival at the slice's registers.
      - M6 straps across the slice
    * - Liberty views
      - SS, TT and FF, one corner a session, from the routed slice with
-       extracted parasitics and propagated clocks, without input drivers or
-       derates (the top applies its own)
+       extracted parasitics and propagated clocks, without input drivers,
+       with the slice's OCV in the setup and hold arcs (see Derates in the
+       timing views)
    * - Clock
      - ``clk`` at 0.943 ns, 28 ps setup and 8 ps hold uncertainty, 5% OCV
        (10% on the SRAMs); insertion to the registers 297 / 211 / 163 ps at
@@ -389,7 +397,7 @@ Flat timing of route 9 of the top on rop_slice route 4 passes in both
 modes at SS and FF: setup +11.2 ps at SS, hold +1.0 ps at FF, across the
 boundary setup +32.5 ps into the slices and +95.2 ps out of them, hold
 +32.7 ps out of them at FF. The slice's views give each input a
-scalar setup figure taken with a BUFx2 at the pin, so a slice input
+scalar setup figure taken with an ideal edge at the pin, so a slice input
 reached through a long wire is slower than the views say: the scan inputs
 of the upper slices reach their pins at 115 to 224 ps of slew up the
 channels from BUFx12 drivers at the channels' feet (215 to 315 ps behind
@@ -442,10 +450,61 @@ netlist differs from the one that sign-off exported.
   variant, sign-off run and verdict.
 * The top's Liberty views are written from the routed top with the
   parasitics of its sign-off run, one corner a session, without input
-  drivers or derates, like the slice's.
+  drivers and with the unit's OCV in the setup and hold arcs, like the
+  slice's.
 * The SPEF files are those that each level's sign-off extracted and timed.
   The kit has one set of extraction rules, so the three corners hold the
   same parasitics.
 * The constraint files read the sign-off command's SDC helper
   (``/opt/signoff/sdc.tcl``) for the mean clock arrival, and so read only
   where that command is installed.
+
+Derates in the timing views
+---------------------------
+
+Both levels write their Liberty views in a session that holds the
+sign-off derates: 5% early and late on cell and net delays, and 10% on the
+SRAMs. ``write_timing_model`` sets every derate aside while it builds a
+view, so each setup and hold arc is timed again in the same session with
+the derates and written into the view. The same arcs are also timed
+without derates, and the flow stops unless they equal those that
+``write_timing_model`` wrote.
+
+.. list-table:: Derates in the views
+   :header-rows: 1
+
+   * - Arcs
+     - The view carries
+     - The reader adds
+   * - Setup and hold of each input
+     - 5% OCV on every cell and net from the pin to the register, and on
+       the clock from the clock pin to the register
+     - No derate (a ``-cell_check`` derate on the instance would count
+       the OCV twice)
+   * - Clock to output
+     - The nominal delay at the view's corner
+     - The 5% cell derate on the instance, early and late, which a global
+       ``set_timing_derate -cell_delay`` gives
+
+The clock tree arcs give the nominal insertion delay at the view's corner.
+The chip applies its own 5% derates to its cells and nets, the wires to
+the unit's pins included. Nets inside a view are part of its arcs. The
+setup and hold arcs carry their 5%, and in the clock-to-output arcs they
+take the instance's cell derate together with the cells, which equals flat
+derated timing as long as the chip's cell and net derates are both 5%.
+``rop_top`` treats the slice views the same way: its global derates cover
+the slice instances, and their check arcs take none.
+
+``make views-ocv`` times a small block flat and on its view, SS for setup
+and FF for hold, with the derates and without them, and fails unless the
+derates move the slack at every block pin by the same amount in both,
+within 1 ps. On views whose check arcs are left as ``write_timing_model``
+writes them, it reads the slack at the block's inputs 14.9 to 19.7 ps too
+high for setup at SS and 7.9 to 10.2 ps too high for hold at FF.
+
+Two limits remain, with or without derates. Every arc is timed for an
+ideal edge at the input pins and at the clock pin, so a pin that is
+reached with a slow edge is later than the view says. Each clock-to-output
+arc is built from the latest arrival at its pin, so hold is read slightly
+optimistic at the chip's registers behind the unit's outputs (by 2.4 to
+3.0 ps, about 1% of the path, at FF in the small case).

@@ -48,15 +48,17 @@ What each reset does:
 * ``rst_n`` alone clears the core side: fragment input, distributor, links,
   all eight slices with their tile buffers, the write-out and the AXI master,
   the core copy of the registers and the read side of the crossing FIFO.
-  The ring-side registers keep their values. Once ``rst_n`` has ended, the
+  ``STATUS`` returns its error bit and tiles-done count to 0, and the
+  ring-side registers keep their values. Once ``rst_n`` has ended, the
   ring node re-sends every register to the core copy, and ``frag_ready``
   stays low until that refresh has been applied.
 * ``ring_rst_n`` alone returns every ring-side register to its reset value and
   clears both crossing FIFO pointers. Tiles in flight on the core side carry
   on with the blend states and descriptors that they already hold. The core
-  copy is refreshed with the reset values once the ring reset ends, and
-  ``frag_ready`` is low from the start of the ring reset until that refresh
-  has been applied.
+  copy is refreshed with the reset values once the ring reset ends.
+  ``frag_ready`` falls within two ``clk`` edges of the start of the ring
+  reset and stays low until that refresh has been applied. A beat taken at
+  those edges waits for the refresh.
 * Both together return the unit to its power-up state.
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -69,7 +71,8 @@ works in reset (see the register ring below).
 
 Fragment input, on the west edge. One beat is accepted at each rising edge of
 ``clk`` where ``frag_valid`` and ``frag_ready`` are both high.
-``frag_ready`` comes straight from a register.
+``frag_ready`` comes from a register through one AND gate with the core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +356,8 @@ tile, with pixel p = 2py + px. Bit k of a pixel's coverage covers its sample
 k. A quad with no covered sample is accepted and does nothing.
 
 Every quad belongs to one tile, so quads arrive between a tile start and its
-tile end. A quad outside that, and a tile start inside an open tile, are
-errors of the sender, and the outcome is not defined.
+tile end. A quad outside that, a tile start inside an open tile and a tile
+end outside a tile are errors of the sender, and the outcome is not defined.
 
 Owner decode
 ~~~~~~~~~~~~
@@ -545,8 +548,8 @@ both as rounded products, each channel is:
      - reserved, as add
      - min(255, s + d)
 
-With blend enable low the result is S. The write mask then keeps D in every
-channel whose bit is low.
+With blend enable low the result is S. The write mask keeps D in every
+channel whose bit is low, whether blend enable is set or not.
 
 Resolve and tile formats
 ------------------------
@@ -580,11 +583,11 @@ channel the sum s of the four 8-bit samples (0 to 1020) gives:
      - as RGBA8
 
 A 32-bit pixel takes 4 bytes in memory and an RGB565 pixel 2. Row y of the
-tile is one INCR burst at ``base + y * pitch``, with pixel x at byte 4x (or
-2x) of the burst, so a 32-bit row is 8 beats of 4 pixels and an RGB565 row 4
-beats of 8 pixels. The 32 rows of a tile leave in order, and the tiles leave
-in the order of their tile starts. ``base`` and ``pitch`` are multiples of
-128 bytes, so a burst never crosses a 4 KB boundary.
+tile is one INCR burst at ``base + y * pitch`` modulo 2^32, with pixel x at
+byte 4x (or 2x) of the burst, so a 32-bit row is 8 beats of 4 pixels and an
+RGB565 row 4 beats of 8 pixels. The 32 rows of a tile leave in order, and the
+tiles leave in the order of their tile starts. ``base`` and ``pitch`` are
+multiples of 128 bytes, so a burst never crosses a 4 KB boundary.
 
 Slice resolve words
 ~~~~~~~~~~~~~~~~~~~
@@ -675,7 +678,8 @@ Registers (word addresses):
    * - 0x011 + 4d
      - ``TILE<d>_PITCH``
      - read/write
-     - Bits 15:7 pitch in bytes (bits 6:0 read 0), bits 17:16 format
+     - Bits 15:7 pitch in bytes (bits 6:0 read 0), bits 17:16 format,
+       bits 31:18 read 0
    * - 0x012 + 4d
      - ``TILE<d>_CLEAR``
      - read/write
@@ -700,10 +704,11 @@ A blend-state word that reaches the core copy is sent to every slice as a
 configuration beat ahead of the next quad, at its latest value.
 
 ``STATUS`` comes from the core side through synchronizers. ``idle`` is high
-when no fragment beat is held in the top, no slice is busy, and no tile is
-waiting for write-out or a write response. ``tiles done`` counts tiles whose
-last write response has arrived. ``error`` is set by any write response
-other than OKAY and stays set until a ``CONTROL`` write clears it.
+when no fragment beat or blend-state word waits in the top, no slice is busy,
+and no tile is open or waiting for write-out or a write response. Words that
+a refresh loads count only once it has been applied. ``tiles done`` counts
+tiles whose last write response has arrived. ``error`` is set by any write
+response other than OKAY and stays set until a ``CONTROL`` write clears it.
 
 Outcomes where requests meet
 ----------------------------
@@ -752,8 +757,10 @@ Outcomes where requests meet
        the unit resumes from them once the refresh has been applied.
    * - A ring reset in mid-traffic
      - Flits in flight through the node pass unserved. Register values
-       return to reset, and the core side takes them at the refresh.
-       Fragment traffic stalls from the start of the ring reset until the
-       refresh has been applied.
+       return to reset, and the core side takes them at the refresh. A write
+       served in the ring cycle before the reset may not reach the core side,
+       so a ``CONTROL`` clear then can leave ``error`` set. Fragment traffic
+       stalls within two ``clk`` edges of the start of the ring reset until
+       the refresh has been applied.
    * - Both resets together
      - The unit returns to its power-up state.

@@ -96,7 +96,7 @@ rop_top route 9):
    * - Scan flush
      - every chain
      - met: 36 chains
-   * - Four-state reset simulation
+   * - Four-state reset simulation, on the RTL
      - no control output unknown
      - met: 4,860 checks
    * - Idle power
@@ -148,9 +148,10 @@ figures replace ``r9e``'s in ``runs/signoff.csv``.
 On ``r9i``'s sign-off netlist and parasitics, flat timing passes in both
 modes at SS and FF (setup +11.1 ps at SS, hold +5.6 ps at FF), which
 closes the first listed miss above; core skew is 91.2 ps at SS and
-79.9 ps at FF, SLVT 13.17%, the scan flush and the four-state reset pass,
-and idle power is 5.45% of sustained. The rebudget from this flat run
-replaces ``r9e``'s in the budget record and is still not adopted.
+79.9 ps at FF, SLVT 13.17%, the scan flush passes, and idle power is
+5.45% of sustained. The four-state reset simulation passes on the RTL. The
+rebudget from this flat run replaces ``r9e``'s in the budget record and is
+still not adopted.
 
 The release bars on the same build (``signoff run signoff/rop_top.toml -D
 variant=r9i -j 12 --release``, on a checkout whose ``runs/signoff.csv``
@@ -232,8 +233,9 @@ route 9 on rop_slice route 4), flat timing passes in both modes at SS and
 FF (setup +11.2 ps at SS, hold +1.0 ps at FF; across the boundary setup
 +32.5 ps into the slices and hold +32.7 ps out of them at FF), core skew
 is 88.6 ps at SS and 71.3 ps at FF, SLVT 13.25%, the channels are plain
-and at most 11.826 um wide, all 36 scan chains flush, the four-state reset
-simulation passes its 4,860 checks, and idle power is 5.42% of sustained.
+and at most 11.826 um wide, all 36 scan chains flush, and idle power is
+5.42% of sustained. The four-state reset simulation, which runs on the RTL,
+passes its 4,860 checks.
 
 The hand-off views were gathered by ``make handoff-views
 TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` on commit d6e1be7

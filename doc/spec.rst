@@ -58,11 +58,12 @@ Data flow
 ---------
 
 A fragment beat is accepted at the west edge into a two-entry skid buffer, so
-``frag_ready`` comes from a register. The owner of a quad is decoded in this
-input stage. The distributor sends each quad on the link of its owner, and
-tile start, tile end and configuration beats on all eight links, in stream
-order on each. The quad data runs on one 160-bit bus along the strip of top
-logic to a link stage for each slice at its channel mouth.
+``frag_ready`` comes from a register, through one AND gate with the core
+reset. The owner of a quad is decoded in this input stage. The distributor
+sends each quad on the link of its owner, and tile start, tile end and
+configuration beats on all eight links, in stream order on each. The quad
+data runs on one 160-bit bus along the strip of top logic to a link stage
+for each slice at its channel mouth.
 
 In the slice, a beat lands in the input buffer. Two blend lanes turn each
 quad into word jobs, read-modify-write the tile buffer in four single-port
@@ -347,8 +348,8 @@ the same FIFO in ring order, so the core copy ends with the latest value.
      - ``rop_sync`` for each signal
    * - ``tiles done``
      - core to ring
-     - 16-bit Gray count and two-flop synchronizers. It changes at most once
-       in 128 cycles, the write-out of an RGB565 tile
+     - 16-bit Gray count and two-flop synchronizers. It steps at most once
+       in 32 cycles, one write response for each row of a tile
    * - ``rst_n``, ``ring_rst_n``
      - each into both domains
      - ``rop_reset_sync``, four instances
@@ -363,6 +364,10 @@ synchronizers, ``rst_n`` and ``ring_rst_n`` each into ``clk`` and into
 copy, or none where its contents are qualified by a valid bit that resets.
 The ring pass-through stage has none.
 
+* ``frag_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are each
+  a register ANDed with the synchronized core reset, whose asynchronous
+  assertion holds them low at every ``clk`` edge at which ``rst_n`` is low,
+  power-up included.
 * Each slice's ``rst_n`` is the top's synchronized core reset registered
   once more at the slice's link stage. The slice leaves reset one cycle after
   the top, and its clock gate is open while the core reset is asserted.
@@ -696,10 +701,11 @@ Cycle budgets
      - 8 slices, 2 lanes, one word job (2 samples) every 2 cycles, which is
        one full quad a beat, the port's rate
    * - Sustained, with the previous tile resolving
-     - at least 12 samples a cycle
+     - at least 12 samples a cycle, for each tile's quads in raster order or
+       any order in which eight consecutive quads meet eight slices
      - Losses are partly covered words (a job costs 2 cycles however many
        of its samples are covered) and blocking while one owner's input is
-       full
+       full. A tile's full quads in random order reach about 11.
    * - Write-out, tile end to last W beat, 32-bit tile
      - at most 320 cycles
      - Six full quads of one slice ahead of the tile end (48), the last job's

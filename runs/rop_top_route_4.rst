@@ -215,8 +215,9 @@ to the enable of its gate (the top's own run reads -29.2 ps there from the
 slice's view); flat hold misses by 1.6 ps at 4 endpoints from
 ``u_slice0``'s output FIFO into ``u_receive0``.
 
-The project's other measurements on the same netlists and database
-(``make -f scripts/measure.mk slvt-share slice-utilization channels`` and
+The project's other measurements on the same netlists and database, the
+four-state reset on the RTL (``make -f scripts/measure.mk slvt-share
+slice-utilization channels`` and
 ``make -f scripts/sim.mk scan-flush reset-four-state idle-power``)::
 
     unit            1    315072     42593  13.52%      719128     91271  12.69%

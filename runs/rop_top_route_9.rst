@@ -227,7 +227,7 @@ reset-four-state idle-power``, with ``TOP_NETLIST``, ``TOP_SPEF``,
    * - Scan flush
      - SCAN PASS, 36 chains, 8,192 shift cycles
      - same
-   * - Four-state reset
+   * - Four-state reset, on the RTL
      - RESET PASS, 4,860 checks over 400 cycles
      - not run on route 8
    * - Idle power, standard cells

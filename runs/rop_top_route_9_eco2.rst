@@ -182,7 +182,7 @@ files in ``build/signoff_r9i``)::
    * - Scan flush
      - SCAN PASS, 36 chains, 8,192 shift cycles
      - same
-   * - Four-state reset
+   * - Four-state reset, on the RTL
      - RESET PASS, 4,860 checks over 400 cycles
      - same
    * - Idle power, standard cells

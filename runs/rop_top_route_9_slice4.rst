@@ -74,14 +74,15 @@ Variant r9j
      - 5.45%
      - 5.42% (3.64 of 67.05 mW)
 
-Flat timing, core skew, SLVT, the scan flush (36 chains), the four-state
-reset simulation (4,860 checks) and idle power were measured on ``r9i``'s
-sign-off netlist and parasitics, which are ``r9j``'s, with route 4's from
-its sign-off run (``make -f scripts/measure.mk flat-timing core-skew
-budgets slvt-share channels`` and ``make -f scripts/sim.mk scan-flush
-reset-four-state idle-power``). The flat hold figure at FF falls from
-+5.6 to +1.0 ps at a scan hop inside the slice, where flat timing reads
-hold worse than the slice alone; the slice's own sign-off has +6.4 ps.
+Flat timing, core skew, SLVT, the scan flush (36 chains) and idle power
+were measured on ``r9i``'s sign-off netlist and parasitics, which are
+``r9j``'s, with route 4's from its sign-off run, and the four-state reset
+simulation (4,860 checks) on the RTL (``make -f scripts/measure.mk
+flat-timing core-skew budgets slvt-share channels`` and ``make -f
+scripts/sim.mk scan-flush reset-four-state idle-power``). The flat hold
+figure at FF falls from +5.6 to +1.0 ps at a scan hop inside the slice,
+where flat timing reads hold worse than the slice alone; the slice's own
+sign-off has +6.4 ps.
 The slack that each side leaves against the adopted budget is in the
 Velar-ROP slice port budgets note (Status).
 

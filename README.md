@@ -73,7 +73,7 @@ Releases 1.0 and 1.1 paired route 3 of the slice with route 9 of the top
 | Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 (`r9j`) |
 | Idle power | under 15% of sustained | 5.42% (standard cells, 3.64 of 67.05 mW; route 3 with `r9i`: 5.45%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 (`r9j`) with rop_slice route 4 |
 | Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 (`r9e`, `r9i`, `r9j` with rop_slice route 4) |
-| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on route 9 (`r9e`, `r9i`, `r9j` with rop_slice route 4) |
+| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on the RTL, with the SRAM and clock-gate models |
 | Core skew across both levels | at most 100 ps | 88.6 ps at SS, 71.3 ps at FF (route 3 with `r9i`: 91.2 and 79.9 ps; route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 (`r9j`) with rop_slice route 4 |
 | Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (`r9i` and `r9e` the same); with the slice's 0.58%, 1.95% and 2.04% of the 3% per rail | sign-off of route 9 (`r9j`) |
 | Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (`r9i` and `r9e` the same) | sign-off of route 9 (`r9j`) |
@@ -90,11 +90,12 @@ from that variant's whole sign-off run with `--record` on route 4's views
 (recorded in the commit that adds run record rop_top route 9 on rop_slice
 route 4); the `r9i` and `r9e` figures in brackets are those of its
 earlier sign-off runs on route 3's views (commits c276121 and 968d326).
-Flat timing, core skew, SLVT share, channels, the scan flush, the
-four-state reset simulation and idle power are measured on `r9j`'s
-sign-off netlist and parasitics (the same as `r9i`'s) with route 4's,
-with the scripts of commit 71f0d9f. The others come from the runs named
-in `runs/`, made on the commits that added their rows.
+Flat timing, core skew, SLVT share, channels, the scan flush and idle
+power are measured on `r9j`'s sign-off netlist and parasitics (the same
+as `r9i`'s) with route 4's, with the scripts of commit 71f0d9f. The
+four-state reset simulation runs on the RTL, with the SRAM and clock-gate
+models. The others come from the runs named in `runs/`, made on the
+commits that added their rows.
 Figures on the SRAM rest on its typical-only view and are estimates.
 
 ## RTL freeze
