@@ -68,11 +68,7 @@
    "+test=reset_both",
    "+test=latency",
    "+test=workload",
-   "+test=random +seed=1",
-   "+test=idle_reset_core",
-   "+test=idle_reset_ring",
-   "+test=idle_reset_both",
-   "+test=reset_handshakes"
+   "+test=random +seed=1"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_slice0"

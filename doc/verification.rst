@@ -31,9 +31,15 @@ Runs
    * - ``axi``
      - AW, W and B stalls, write responses with errors
    * - ``reset_core``, ``reset_ring``, ``reset_both``
-     - each reset alone and together in the middle of traffic; the last run
-       ends with test mode set while idle and the resets released in
-       functional mode
+     - each reset alone and together in the middle of traffic, in write-out
+       and in every cycle of a ring write's crossing. ``reset_both`` then sets
+       test mode while idle and releases the resets in functional mode. After
+       that, each run holds a settled unit in its own reset for 40 ns and
+       reads ``STATUS`` at every ring cycle for 200 cycles from the eighth
+       after the release. Every read must show idle, and ``frag_ready`` must
+       be high within 100 ring cycles of the last read. ``reset_core`` ends
+       with eight core resets at random points of a clk cycle, with a tile
+       writing out, the next streaming in and every AXI ready high
    * - ``latency``
      - fragment acceptance to bank write without contention, in both lane
        phases (at most 12 cycles)
@@ -42,14 +48,6 @@ Runs
        window; it prints the windows that power and idle power use
    * - ``random``
      - random tiles, states and stalls from seed 1
-   * - ``idle_reset_core``, ``idle_reset_ring``, ``idle_reset_both``
-     - a settled unit reset for 40 ns, then a ``STATUS`` read at every ring
-       cycle for 200 cycles from the eighth after the release, each of which
-       must read idle, and ``frag_ready`` high within 100 ring cycles of the
-       last read
-   * - ``reset_handshakes``
-     - eight core resets at random points of a clk cycle, with a tile
-       writing out, the next streaming in and every AXI ready high
 
 Beside the scoreboard the bench checks, in every run, that no output leaves
 its idle value in reset, that ``frag_ready``, ``axi_awvalid``, ``axi_wvalid``
@@ -136,7 +134,7 @@ testbench checks it in two ways.
   all eight monitors are attached. A ``tb/run.sh`` run built without the
   monitor prints a note saying so. It does not run on the netlists.
 
-On the RTL, all 12 runs of ``tb/run.sh`` pass and the monitors judge 27,441
+On the RTL, all 12 runs of ``tb/run.sh`` pass and the monitors judge 31,435
 beats, and in the top unit bench 1,696. Every stream is taken on the same
 edges, counted from its first quad: 0 to 5, 13, 21, 23, 31, 35 and 43.
 Both checks were seen to fail on mutations made by hand in a copy of the

@@ -597,9 +597,8 @@ module rop_tb;
   endtask
 
   // END OF A RUN
-  task automatic finish_test();
-    bit [31:0]   status;
-    int unsigned monitors_expected;
+  task automatic check_quiet_unit();
+    bit [31:0] status;
     wait_quiet();
     cycles(120);
     ring_read(ADDR_STATUS, status);
@@ -612,21 +611,25 @@ module rop_tb;
       fail($sformatf("%0d bank reads, at most %0d expected", bank_reads(), bank_reads_allowed));
     $display("NOTE banks since the last core reset: %0d writes for %0d word jobs, %0d reads of at most %0d",
              bank_writes(), bank_jobs, bank_reads(), bank_reads_allowed);
-    if (link_monitors == 0) begin
-      $display("NOTE slice credit edges not checked: no link monitor in this build");
-    end else begin
-      $display("NOTE credit edges: %0d link monitors, %0d beats judged", link_monitors,
-               link_beats_judged);
-      if (link_beats_open != 0)
-        fail($sformatf("%0d beats on the links never returned their credit", link_beats_open));
-    end
-    if ($value$plusargs("link_monitors=%d", monitors_expected) && link_monitors != monitors_expected)
-      fail($sformatf("%0d link monitors attached, %0d expected", link_monitors, monitors_expected));
+    if (link_beats_open != 0)
+      fail($sformatf("%0d beats on the links never returned their credit", link_beats_open));
     cycles(20);
     if (!frag_ready)
       fail("frag_ready low at the end of the run");
     if (frag_queue.size() != 0 || ring_requests.size() != 0)
       fail("bench queues not empty at the end of the run");
+  endtask
+
+  task automatic finish_test();
+    int unsigned monitors_expected;
+    check_quiet_unit();
+    if (link_monitors == 0)
+      $display("NOTE slice credit edges not checked: no link monitor in this build");
+    else
+      $display("NOTE credit edges: %0d link monitors, %0d beats judged", link_monitors,
+               link_beats_judged);
+    if ($value$plusargs("link_monitors=%d", monitors_expected) && link_monitors != monitors_expected)
+      fail($sformatf("%0d link monitors attached, %0d expected", link_monitors, monitors_expected));
     $display("NOTE %0d beats, %0d quads, %0d samples accepted; %0d tiles written; %0d flits checked; %0d of %0d STATUS reads judged",
              beats_accepted, quads_accepted, samples_accepted, tiles_written, ring_flits_checked,
              status_reads_judged, status_reads_checked);
@@ -649,7 +652,7 @@ module rop_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_random(seed ^ test_name.len() * 7919);
-    watchdog_ns = 60000.0;  // five times the longest run
+    watchdog_ns = 60000.0;  // about four times the longest run
     debug = $test$plusargs("debug");
     bank_debug = debug;
     $display("NOTE run %s, seed %0d", test_name, seed);
@@ -663,10 +666,6 @@ module rop_tb;
       "reset_core": test_reset(1, 0);
       "reset_ring": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
-      "idle_reset_core": test_idle_reset(1, 0);
-      "idle_reset_ring": test_idle_reset(0, 1);
-      "idle_reset_both": test_idle_reset(1, 1);
-      "reset_handshakes": test_reset_handshakes();
       "latency":    test_latency();
       "workload":   test_workload();
       "random":     test_random();
@@ -1534,6 +1533,16 @@ module rop_tb;
       send_tile(2'd0, quads);
       test_mode_resets();
     end
+
+    check_quiet_unit();
+
+    // STATUS through the refresh after the same reset
+    b_delay_max = 0;  // start-up value
+    idle_after_reset(core, ring);
+
+    // core resets against the handshakes
+    if (core && !ring)
+      resets_in_handshakes();
     finish_test();
   endtask
 
@@ -1541,7 +1550,7 @@ module rop_tb;
   // The reads come at every ring cycle, so the refresh may still be under way at all of them.
   // No tile is open or owed and no slice is busy, and the words that the refresh loads count only
   // once it has been applied, so every read must show idle.
-  task automatic test_idle_reset(bit core, bit ring);
+  task automatic idle_after_reset(bit core, bit ring);
     bit [159:0]   quads [$];
     bit [31:0]    status;
     int unsigned  tags [$];
@@ -1552,7 +1561,6 @@ module rop_tb;
     realtime      deadline;
     string        kind;
     kind = core ? (ring ? "both resets" : "a core reset") : "a ring reset";
-    start_unit();
     program_descriptors();
     program_random_states();
     settle();
@@ -1608,21 +1616,20 @@ module rop_tb;
     quads.delete();
     random_quads(quads, 64, 60, 8'hFF);
     send_tile(2'd1, quads);
-    finish_test();
+    wait_quiet();
   endtask
 
   // CORE RESETS AGAINST THE HANDSHAKES
   // A tile writes out while the next one streams in, with every AXI ready high and a beat always
   // on the fragment port, and rst_n falls at a random point of a clk cycle. The port monitor
   // judges every edge of each reset.
-  task automatic test_reset_handshakes();
+  task automatic resets_in_handshakes();
     bit [159:0]  quads [$];
     int unsigned resets;
     int unsigned target;
     int unsigned beats_before;
     int unsigned waited;
     realtime     start;
-    start_unit();
     program_descriptors();
     program_random_states();
     settle();
@@ -1636,7 +1643,7 @@ module rop_tb;
       send_tile(2'((r + 1) % 3), quads);
 
       // W beats and fragment beats both moving
-      target = random_range(1, 160);
+      target = w_beats_taken + random_range(1, 160);
       beats_before = w_beats_taken;
       waited = 0;
       cycles(1);
@@ -1667,7 +1674,6 @@ module rop_tb;
     wait_quiet();
     $display("NOTE %0d core resets in traffic; handshakes judged at %0d clk edges in core reset, %0d of them at power-up",
              resets, handshake_edges, power_up_edges);
-    finish_test();
   endtask
 
   // LATENCY WITHOUT CONTENTION

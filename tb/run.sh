@@ -52,10 +52,6 @@ RUNS=(
   "+test=latency"
   "+test=workload"
   "+test=random +seed=1"
-  "+test=idle_reset_core"
-  "+test=idle_reset_ring"
-  "+test=idle_reset_both"
-  "+test=reset_handshakes"
 )
 if [ $# -gt 0 ]; then
   RUNS=("$@")
