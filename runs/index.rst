@@ -373,13 +373,21 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers, LVS clean
      - cell area 4,548.48 um2
    * - rop_top route 10 (``make signoff NUM_CORES=14`` on the clean checkout of 71f0d9f that built rop_slice route 4, on route 4's views)
-     - global route, 124 hold buffers; the detailed route was running when this row was written
+     - global route, 124 hold buffers; its detailed route ended with the session that ran it, and the build folder did not outlast the machine
      - +14.8 ps at global route (route 9: -3.4 ps)
      -
      - +6.1 ps
      - 0
      -
      -
+   * - rop_slice route 5 (route 4 rebuilt from its first synthesis, ``make slice-final``, 14 threads; views with OCV in their check arcs)
+     - routed, ECO (42 swaps), GDS, views; sign-off SIGNOFF PASS, 29 passed (a first run failed the design check on 16 bench runs); layout and figures as route 4's
+     - +11.2 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 58.5% (cell area 4,696.2 um2)
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top
