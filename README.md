@@ -121,6 +121,20 @@ design,bench,coverage,mutants`), and the figures are unchanged (14.78
 samples a cycle, 303 cycles of write-out). Routes 1 to 5 were made on the
 RTL before it; route 6 is the first on it.
 
+A second change in the top (commit bfb784d) mends two failing cases of the
+interface specification. A host that polled `STATUS` at every ring cycle
+after a reset read idle low for as long as it polled, because the blend
+words that the refresh loads counted as waiting work before the refresh
+was applied. Idle now counts them only once it has been applied, and
+resets to 1 like its ring-side copy. `frag_ready`, `axi_awvalid`,
+`axi_wvalid` and `axi_bready` came from registers with a synchronous
+reset and so were still high at the first `clk` edge of a core reset;
+they are now ANDed with the core reset synchronizer's output, which falls
+as soon as `rst_n` is asserted. The three reset runs of the bench carry
+the new cases and fail on the RTL before the change. Top routes 1 to 10
+were made on the RTL before it; route 11 is the first on it. The slice's
+RTL did not change.
+
 At the freeze the slice die is 129.006 x 85.320 um (11,007 um2) with a core of
 10,549 um2 at 57.9% utilization including the SRAMs, and the top die is
 553.968 x 222.480 um (123,247 um2) with a core of 121,566 um2, of which the
@@ -143,8 +157,10 @@ This runs, for both levels, the sign-off command's lock, design, bench,
 coverage and mutant checks; the slice flow through placement with its
 floorplan, constraint and supply checks and its views at three corners; the
 top's synthesis; `signoff run --early` on the placed slice and on the
-synthesized top; and the four unit benches (`make unit`: blender, register
-ring, slice, top). A run from a clean checkout of commit 3703356 took 45
+synthesized top; the four unit benches (`make unit`: blender, register
+ring, slice, top); and `make views-ocv`, which times a small block flat and
+on its timing view and fails unless the view carries the block's OCV. A
+run from a clean checkout of commit 3703356 took 45
 minutes on 4 cores (`NUM_CORES=4`) and ended with exit status 0; on commit
 01a2cd8 it took about 37 minutes on 12 cores, and on commit e169505 47
 minutes on 4 cores beside other runs, both also with exit status 0 (with an
@@ -177,7 +193,11 @@ budget, rop_slice route 4 and the records of `r9j`) on 3 cores beside two
 sign-off runs and a top route, about 57 minutes, through the last unit
 bench with no failing step (its exit status was not captured); on a clean
 checkout of 23517ff (release 1.2's records) on 4 cores beside a top
-route, 57 minutes, exit status 0.
+route, 57 minutes, exit status 0; on a clean checkout of ca2dd6d (the
+top's RTL change, the views with OCV and the flat-timing gate, with
+`make views-ocv` added to `make ci`) on 4 cores at low priority beside
+the slice's sign-off and the top's detailed route, 78 minutes, exit
+status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
