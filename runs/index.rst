@@ -381,13 +381,21 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      -
      -
    * - rop_slice route 5 (route 4 rebuilt from its first synthesis, ``make slice-final``, 14 threads; views with OCV in their check arcs)
-     - routed, ECO (42 swaps), GDS, views; sign-off SIGNOFF PASS, 29 passed (a first run failed the design check on 16 bench runs); layout and figures as route 4's
+     - routed, ECO (42 swaps), GDS, views; sign-off SIGNOFF PASS, 29 passed (a first run failed the design check on 16 bench runs); layout and figures as route 4's; built a second time on a second machine from commit 50dcb2c, with the same swaps, picture and sign-off figures
      - +11.2 ps
      - 0
      - +6.4 ps
      - 0
      - 0 router violations, 0 DRC markers
      - 58.5% (cell area 4,696.2 um2)
+   * - rop_top route 11 (``make top-final``, 14 threads, on rop_slice route 5's second build; the RTL of commit bfb784d, views with OCV)
+     - global route with 0 overflow; 2,515 hold buffers at the tree and 227 at global route; detailed route running when this row was written
+     - +7.2 ps at global route
+     -
+     - +9.1 ps
+     - 0
+     -
+     -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

@@ -84,3 +84,31 @@ The bench check ran the twelve runs on the slice at each of the eight
 places (``rop_tb.dut.u_slice0`` to ``u_slice7``), the reset runs with the
 new scenarios among them. Not run on this slice: flat timing, which waits
 for the top.
+
+Built again on a second machine
+-------------------------------
+
+The machine that held route 5's build was replaced, and route 5 was built
+once more from an empty build folder on a checkout of commit 50dcb2c
+(``make slice-final``, 14 threads; 1 hour 42 minutes, of which 51 minutes
+detailed route), with the same RTL, constraint set and flow. The ECO made
+the same 42 swaps and logged the same slack::
+
+    [INFO FLW-9806] ECO: 42 cells swapped
+    [INFO FLW-9810] ECO after swaps: setup at SS 11.2 ps (0 endpoints below 0), hold at FF 8.5 ps (0 endpoints below 0), 0 pins over the slew limit at SS, 0 at FF, 0 clock pins over 60 ps at TT
+
+The picture of the routed database (``make -f flow/rop_slice.mk image
+IMAGE_STAGE=6_final``) has the sha256 of ``runs/rop_slice_route_4.png``.
+The sha256 of the build's LEF abstract begins ``2997c4f80ae412cb``, and
+of its views ``8e9272ef9c58a534`` (SS), ``d830877477a4c4e6`` (TT) and
+``ed64bb3ce1d33f5d`` (FF), for a later rebuild to compare with (the GDS
+carries the date it was written, so its sum differs from build to build).
+
+``make signoff-slice NUM_CORES=4``, at low priority beside the top's
+flow::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +11.183 ps, hold +6.35 ps, cell area 4,696.2 um2, wire
+170,170 um and 23.435 mW, as in the first build. This build is the slice
+under rop_top route 11.

@@ -1,0 +1,52 @@
+rop_top route 11: the first top on the RTL of commit bfb784d, on views with OCV
+==============================================================================
+
+Route 11 (variant ``base``) is the top as ``make top-final`` builds it from
+an empty build folder (14 threads pinned), on rop_slice route 5 as built
+again on the second machine (run record rop_slice route 5). It is the
+first top on the RTL of commit bfb784d (STATUS idle through the refresh,
+the four handshake outputs in core reset) and on slice views whose setup
+and hold checks carry the sign-off derates (commit ff7d241). The flow and
+its ECO stage are those of route 9's release chain; the constraint sets
+did not change.
+
+A first try of route 11 on the first machine reached the sixth pass of
+its detailed route with 18 violations left and ended with the session
+that ran it; its figures up to global route are the same as those below.
+
+Synthesis and placement
+-----------------------
+
+The synthesized netlist holds the new RTL (``rop_status_sync`` among its
+modules; 51,424.6 um2 of cell area with the slice stubs). Placement:
+25,243 instances, setup +26.8 ps and hold -0.47 ps on estimates with
+ideal clocks.
+
+Clock tree
+----------
+
+::
+
+    [INFO FLW-9603] Slice pins within 19.9 ps after 25 pad cells
+    [INFO FLW-9622] Registers of the 477 groups clocked from 522.1 to 545.3 ps
+    [INFO FLW-9604] Top registers' mean at 589.9 ps, slice registers' at 593.4 ps
+    [INFO FLW-9613] Slice outputs 568, top register data pins 16395: hold margin 10 ps
+    [INFO RSZ-0046] Found 3295 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2515 hold buffers.
+    worst slack max 12.97
+    worst slack min 9.90
+
+Hold before the repair was -37.7 ps at 3,295 endpoints, and the repair
+put in 2,515 hold buffers, where route 9 put in 322. The slice views'
+hold checks now carry the OCV that route 9's views lacked, +6.2 to
++11.9 ps at FF on each input, and the repair keeps 10 ps beyond them;
+which endpoints took the buffers was not broken down.
+
+Global route
+------------
+
+0 overflow on every layer (M2 23.3%, M3 14.8%, M4 24.0% of the tracks);
+the repair found 231 slew faults and inserted 748 buffers in 634 nets and
+227 hold buffers; no net split after it. Setup +7.2 ps and hold +9.1 ps on
+the global route's parasitics (route 9: -3.4 and +9.6 ps); 598,756 um;
+32,193 instances (route 9: 604,086 um).

@@ -18,39 +18,46 @@ lower slices and the row gap, with no cell in them.
 
 ## Status
 
-`rop_slice` is **signed off** under the port budget adopted from the flat
-run: `signoff run signoff/rop_slice.toml` ends in SIGNOFF PASS on rop_slice
-route 4 (29 checks passed, the lock among them, the rest not applicable),
-and its figures stand in `runs/signoff.csv`. Route 4 was built by `make
-signoff-slice NUM_CORES=14` from a clean checkout of commit 71f0d9f (run
-record rop_slice route 4). Route 3, the slice of releases 1.0 and 1.1, missed the
-new budget by 8.3 ps of output hold at FF.
+The RTL of commit bfb784d (two changes in the top, see "RTL freeze") is
+the current RTL. On it:
 
-`rop_top` is **signed off**, and so is flat timing across both levels.
-Route 9 (run record rop_top route 9), built by `make signoff`'s chain from
-a clean checkout on rop_slice route 3, passed sign-off after its second ECO
-(variant `r9i`, run record rop_top route 9, second ECO). Route 4 of the
-slice has the same abstract, so route 9's layout stands; with route 4's
-views and its GDS merged again (variant `r9j`, run record rop_top route 9
-on rop_slice route 4) the whole sign-off run with `--record` ends in
-SIGNOFF PASS: 29 checks pass, among them slack (setup +11.7 ps, hold
-+5.6 ps), electrical, clocks, ir (1.37% and 1.46%), routing, drc and lvs.
-Flat timing on that pair passes in both modes at SS and FF (setup
-+11.2 ps at SS, hold +1.0 ps at FF), and core skew holds (88.6 ps at SS,
-71.3 ps at FF). The rebudget from route 9's flat run is adopted, so every
-level and flat timing are signed off under the one slice constraint set.
-The RTL is frozen (see below). Open items are listed under "Open" and in
-`signoff/pending`.
+- `rop_slice` is **signed off**. Its RTL did not change, and route 5 is
+  route 4 built again from its first synthesis with timing views whose
+  setup and hold checks carry the sign-off derates (run record rop_slice
+  route 5). `make signoff-slice` ends in SIGNOFF PASS (29 checks passed,
+  the lock among them, the rest not applicable) with setup +11.2 ps and
+  hold +6.4 ps, the figures of route 4. Route 5 has been built twice, on
+  two machines, with the same ECO, picture and sign-off figures; the
+  second build was made from a checkout of commit 50dcb2c.
+- `rop_top` is **not signed off**. Route 11, the first top on this RTL
+  and on the views with OCV, was built by `make top-final` on route 5's
+  second build through global route (0 overflow, setup +7.2 ps, hold
+  +9.1 ps on estimates; run record rop_top route 11), and its detailed
+  route was still running when these figures were written. Its ECO, its
+  sign-off run and flat timing across both levels are still to come.
 
 Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
-after its second ECO (`r9j`). Both pass sign-off's release bars
-(`signoff run ... --release`: SIGNOFF PASS, 29 checks with 21 recorded
-figures matched for the slice, 30 checks with 22 for the top), and the
-hand-off views were gathered from them (`make handoff-views
-TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`, HANDOFF PASS, 24 views,
-manifest on commit d6e1be7).
-Releases 1.0 and 1.1 paired route 3 of the slice with route 9 of the top
-(`r9e`, which missed flat setup, and `r9i`), under the first budget.
+after its second ECO (`r9j`), on the RTL before commit bfb784d and on
+slice views without OCV in their checks. On that RTL both levels and flat
+timing across them are signed off: `signoff run` with `--record` ends in
+SIGNOFF PASS at both levels (slice 29 checks, setup +11.2 ps, hold
++6.4 ps; top 29 checks, setup +11.7 ps, hold +5.6 ps, IR drop 1.37% and
+1.46%), and flat timing passes in both modes at SS and FF (setup
++11.2 ps at SS, hold +1.0 ps at FF) with core skew 88.6 ps at SS. Both
+pass sign-off's release bars (`signoff run ... --release`: SIGNOFF PASS,
+29 checks with 21 recorded figures matched for the slice, 30 checks with
+22 for the top), and the hand-off views were gathered from them (`make
+handoff-views TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`, HANDOFF
+PASS, 24 views, manifest on commit d6e1be7). That RTL has the two faults
+that commit bfb784d mends, and the top's hold at the slice inputs was
+judged without the slices' OCV. Releases 1.0 and 1.1 paired route 3 of
+the slice with route 9 of the top (`r9e`, which missed flat setup, and
+`r9i`), under the first budget. Open items are listed under "Open" and in
+`signoff/pending`.
+
+The table gives the figures of the slice on route 5 (equal to route 4's)
+and of the top on route 9 (`r9j`), that is on the RTL before commit
+bfb784d, until route 11 is signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,7 +89,8 @@ Releases 1.0 and 1.1 paired route 3 of the slice with route 9 of the top
 
 The slice figures come from the sign-off run on rop_slice route 4, built
 from a clean checkout of commit 71f0d9f (recorded in the commit that adds
-its run record). The top's figures come from route 9, made on rop_slice
+its run record); route 5's sign-off runs, on both of its builds, gave the
+same setup, hold, area, wire length, power and mutant figures. The top's figures come from route 9, made on rop_slice
 route 3 by the flow of commit 50e39e6 up to its detailed route and the ECO
 stage of commit cffd302 (variant `r9i`, run record rop_top route 9, second
 ECO), with its GDS merged again with route 4's slice (variant `r9j`), and
@@ -234,18 +242,22 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
+- `rop_top` is not signed off on the current RTL, and no release rests
+  on it: route 11's detailed route, its ECO, its sign-off run, flat
+  timing and the own measurements across both levels are outstanding
+  (run record rop_top route 11). The make steps keep the sha256 of their
+  inputs, so a later `make signoff` in the same folder skips each
+  finished level and resumes the top's flow at the stage that was cut
+  off; from an empty build folder the chain takes longer than one
+  working session (the slice 1 hour 42 minutes to its views, the top
+  about 40 minutes to global route, then a detailed route of several
+  hours and sign-off's drc check of about 1.5 hours on the top).
 - No release rests yet on one `make signoff` run from a clean checkout.
   Releases 1.0 and 1.1 named route 9, whose chain from a clean checkout
   (commit f0c93c6) lost its top ECO with the session that ran it, and
   whose ECO was run again on the kept routed database. Release 1.2 adds
   rop_slice route 4, which is such a run's slice (commit 71f0d9f), and
-  keeps route 9 of the top, built on route 3's views. `make signoff
-  NUM_CORES=14` has begun the top afresh on route 4's views in the same
-  checkout, and its figures are not in yet. The make steps keep the sha256 of their inputs, so a later `make
-  signoff` in the same folder skips each finished level and resumes the
-  top's flow at the stage that was cut off. The chain takes about nine
-  hours, more than one working session, and the top's detailed route
-  alone took 4 hours 49 minutes on route 9.
+  keeps route 9 of the top, built on route 3's views.
 - Against the adopted budget, the flat run leaves two group figures on
   the slice's side negative although every path passes: the scan inputs
   of the upper slices at 8 ps of setup (their 226 ps of slew up the
