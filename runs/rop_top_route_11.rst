@@ -50,3 +50,19 @@ the repair found 231 slew faults and inserted 748 buffers in 634 nets and
 227 hold buffers; no net split after it. Setup +7.2 ps and hold +9.1 ps on
 the global route's parasitics (route 9: -3.4 and +9.6 ps); 598,756 um;
 32,193 instances (route 9: 604,086 um).
+
+Detailed route
+--------------
+
+14 threads, with the slice's sign-off beside it for its first minutes.
+Violations after each pass and the pass's time: 10,735 (33 minutes),
+1,997 (54), 1,549 (38), 146 (21). In the long tails of the passes the
+machine's load fell to one or two of its 15 cores. The figures of the
+first try on the first machine were the same pass for pass
+(10,735, 1,997, 1,549, 146, 45, 18).
+
+Still to come, and not run when this record was written: the rest of
+the detailed route, the flow's fill and final report, the ECO stage, the
+sign-off run of the top (``make signoff-top``), flat timing, core skew,
+the SLVT share, the channels, the scan flush and idle power across both
+levels (``make measure``), and the picture of the routed top.

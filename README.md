@@ -57,7 +57,9 @@ the slice with route 9 of the top (`r9e`, which missed flat setup, and
 
 The table gives the figures of the slice on route 5 (equal to route 4's)
 and of the top on route 9 (`r9j`), that is on the RTL before commit
-bfb784d, until route 11 is signed off.
+bfb784d, until route 11 is signed off; the bench figures and the
+four-state reset simulation are those of the current RTL (the bench in
+route 5's sign-off run).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,7 +82,7 @@ bfb784d, until route 11 is signed off.
 | Channels | plain, at most 12 um | 11.790 to 11.826 um wide, row gap 11.880 um, no cell in them | `make -f scripts/measure.mk channels` on route 9 (`r9j`) |
 | Idle power | under 15% of sustained | 5.42% (standard cells, 3.64 of 67.05 mW; route 3 with `r9i`: 5.45%), final netlists with TT parasitics | `make -f scripts/sim.mk idle-power` on route 9 (`r9j`) with rop_slice route 4 |
 | Scan chains | every chain flushes | all 36 chains, final netlists of both levels | `make -f scripts/sim.mk scan-flush` on routes 7, 8 and 9 (`r9e`, `r9i`, `r9j` with rop_slice route 4) |
-| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on the RTL, with the SRAM and clock-gate models |
+| No control output unknown after reset | none | none in 4,860 checks | `make -f scripts/sim.mk reset-four-state` on the RTL of commit bfb784d, with the SRAM and clock-gate models |
 | Core skew across both levels | at most 100 ps | 88.6 ps at SS, 71.3 ps at FF (route 3 with `r9i`: 91.2 and 79.9 ps; route 8: 101.2 and 82.3 ps) | `make -f scripts/measure.mk core-skew` on route 9 (`r9j`) with rop_slice route 4 |
 | Static IR drop, top | 2.0% | 1.37% VDD, 1.46% VSS (`r9i` and `r9e` the same); with the slice's 0.58%, 1.95% and 2.04% of the 3% per rail | sign-off of route 9 (`r9j`) |
 | Routing, DRC and LVS, top | no violation | 0 router violations; 0 DRC markers; LVS clean (`r9i` and `r9e` the same) | sign-off of route 9 (`r9j`) |
