@@ -36,11 +36,26 @@ Clock tree
     worst slack max 12.97
     worst slack min 9.90
 
-Hold before the repair was -37.7 ps at 3,295 endpoints, and the repair
-put in 2,515 hold buffers, where route 9 put in 322. The slice views'
-hold checks now carry the OCV that route 9's views lacked, +6.2 to
-+11.9 ps at FF on each input, and the repair keeps 10 ps beyond them;
-which endpoints took the buffers was not broken down.
+Hold before the repair was -37.7 ps at 3,295 endpoints (the worst at
+``u_fragment_input/skid_payload[103]``, behind ``frag_data``), and the
+repair put in 2,515 hold buffers, where route 9 put in 322. The routed
+database of the tree (``4_1_cts.odb``) was read afterwards with a short
+odb script, not kept in the tree, that follows each chain of hold cells from the
+driver of its first cell, through buffers, to the register pins it
+feeds: of 3,281 chains, 2,951 end at scan inputs (``SI``) of the top's
+own registers, 315 at data inputs and none at a slice pin; 2,943 start
+at a top register (1,460 of them in ``u_register_ring``, 105 to 113 in
+each ``u_receive``), 291 at ``frag_data`` and 34 at ``ring_in_data``.
+So nearly all of the new buffers lengthen scan hops between the top's
+registers, which the flow's constraint set times in the functional clock
+so that they get hold repair. Why these hops need ten times route 9's
+buffers was not found: from route 9's flow (commit 50e39e6) to this one
+the top's flow up to detailed routing and its constraint sets did not
+change (only the ECO stage and a comment), the slice views changed only
+in the checks at the slice pins, and the RTL change touches a few
+registers of the top. Route 11 ran on OpenROAD 26Q2; route 9's records do
+not name its OpenROAD build, so a change of tool between them is not
+ruled out.
 
 Global route
 ------------
