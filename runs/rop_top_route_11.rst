@@ -55,7 +55,19 @@ change (only the ECO stage and a comment), the slice views changed only
 in the checks at the slice pins, and the RTL change touches a few
 registers of the top. Route 11 ran on OpenROAD 26Q2; route 9's records do
 not name its OpenROAD build, so a change of tool between them is not
-ruled out.
+ruled out. Four of these hops, timed at FF on the tree's database
+with placement parasitics after the repair (``report_checks -path_delay
+min`` in the flow's session), each hold buffer in place::
+
+    u_receive4/entry1[28] (clock 291.7 ps) -> u_receive0/entry0[60] (330.2 ps)   +10.1 ps
+    u_receive4/entry0[45] (292.8 ps)       -> u_receive0/entry1[56] (330.4 ps)   +11.0 ps
+    u_register_ring/u_core/g_tile[1].u_base/value[19] (296.8 ps) -> u_register_ring/u_core/popped[12] (326.1 ps)   +11.2 ps
+    u_register_ring/u_node/g_blend[6].u_constant/value[0] (119.4 ps) -> u_register_ring/u_node/g_blend[2].u_control/value[0] (141.1 ps)   +10.7 ps
+
+Each hop joins registers under different clock gates or branches whose
+clocks arrive 22 to 38 ps apart at FF, the capturing one later; a direct
+``QN`` to ``SI`` wire is shorter than that skew plus the hold time, the
+uncertainty and the repair's 10 ps.
 
 Global route
 ------------
