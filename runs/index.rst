@@ -389,12 +389,12 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers
      - 58.5% (cell area 4,696.2 um2)
    * - rop_top route 11 (``make top-final``, 14 threads, on rop_slice route 5's second build; the RTL of commit bfb784d, views with OCV)
-     - global route with 0 overflow; 2,515 hold buffers at the tree and 227 at global route; detailed route running when this row was written
-     - +7.2 ps at global route
+     - detailed route, 0 violations after 10 passes (3 h 4 min); 2,515 hold buffers at the tree and 227 at global route, nearly all on scan hops between top registers; ECO running when this row was written
+     - +7.2 ps at global route, +12.2 ps routed (ECO's timing)
      -
-     - +9.1 ps
+     - +9.1 ps at global route, -5.4 ps routed at 59 endpoints before the ECO
      - 0
-     -
+     - 0 router violations
      -
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset

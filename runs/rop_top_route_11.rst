@@ -82,14 +82,24 @@ Detailed route
 --------------
 
 14 threads, with the slice's sign-off beside it for its first minutes.
-Violations after each pass and the pass's time: 10,735 (33 minutes),
-1,997 (54), 1,549 (38), 146 (21). In the long tails of the passes the
-machine's load fell to one or two of its 15 cores. The figures of the
-first try on the first machine were the same pass for pass
-(10,735, 1,997, 1,549, 146, 45, 18).
+Violations after each pass: 10,735, 1,997, 1,549, 146, 45, 18, 17, 16,
+16, 0: none left after the tenth pass, in 3 hours 4 minutes. The first
+four passes took 33, 54, 38 and 21 minutes, the later ones a few minutes
+each; in the long tails of the passes the machine's load fell to one or
+two of its 15 cores. The first try on the first machine counted the same
+violations through its sixth pass.
+
+The flow's final report before the ECO (fill, ``6_finish.rpt``)::
+
+    worst slack max 12.23
+    tns max 0.00
+
+The ECO stage then timed the routed database on its own extraction::
+
+    [INFO FLW-9810] ECO before: setup at SS 12.2 ps (0 endpoints below 0), hold at FF -5.4 ps (59 endpoints below 0), 1 pins over the slew limit at SS, 0 at FF, 0 clock pins over 60 ps at TT
 
 Still to come, and not run when this record was written: the rest of
-the detailed route, the flow's fill and final report, the ECO stage, the
-sign-off run of the top (``make signoff-top``), flat timing, core skew,
-the SLVT share, the channels, the scan flush and idle power across both
-levels (``make measure``), and the picture of the routed top.
+the ECO stage and the GDS, the sign-off run of the top (``make
+signoff-top``), flat timing, core skew, the SLVT share, the channels, the
+scan flush and idle power across both levels (``make measure``), and the
+picture of the routed top.

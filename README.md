@@ -31,10 +31,12 @@ the current RTL. On it:
   second build was made from a checkout of commit 50dcb2c.
 - `rop_top` is **not signed off**. Route 11, the first top on this RTL
   and on the views with OCV, was built by `make top-final` on route 5's
-  second build through global route (0 overflow, setup +7.2 ps, hold
-  +9.1 ps on estimates; run record rop_top route 11), and its detailed
-  route was still running when these figures were written. Its ECO, its
-  sign-off run and flat timing across both levels are still to come.
+  second build through detailed route (0 overflow at global route, 0
+  router violations after the tenth pass, setup +12.2 ps and hold
+  -5.4 ps at 59 endpoints in the ECO stage's own timing before its
+  repairs; run record rop_top route 11). Its ECO was running when these
+  figures were written; its sign-off run and flat timing across both
+  levels are still to come.
 
 Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
 after its second ECO (`r9j`), on the RTL before commit bfb784d and on
