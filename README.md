@@ -209,7 +209,9 @@ route, 57 minutes, exit status 0; on a clean checkout of ca2dd6d (the
 top's RTL change, the views with OCV and the flat-timing gate, with
 `make views-ocv` added to `make ci`) on 4 cores at low priority beside
 the slice's sign-off and the top's detailed route, 78 minutes, exit
-status 0.
+status 0; on a clean checkout of 51d7a25 (run records and README only
+since ca2dd6d) on 4 cores at low priority beside the top's detailed
+route and ECO, 61 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
