@@ -98,8 +98,49 @@ The ECO stage then timed the routed database on its own extraction::
 
     [INFO FLW-9810] ECO before: setup at SS 12.2 ps (0 endpoints below 0), hold at FF -5.4 ps (59 endpoints below 0), 1 pins over the slew limit at SS, 0 at FF, 0 clock pins over 60 ps at TT
 
-Still to come, and not run when this record was written: the rest of
-the ECO stage and the GDS, the sign-off run of the top (``make
-signoff-top``), flat timing, core skew, the SLVT share, the channels, the
-scan flush and idle power across both levels (``make measure``), and the
-picture of the routed top.
+ECO
+---
+
+The scripted ECO stage (``make -f flow/rop_top.mk eco``, run by ``make
+top-final``)::
+
+    [INFO FLW-9808] ECO: 18 cells on paths from input ports swapped to SLVT in 8 rounds
+    [INFO FLW-9807] ECO: 600 cells swapped to slower flavours for hold in 4 passes
+    [INFO FLW-9806] ECO: 630 cells swapped
+    [INFO FLW-9810] ECO after swaps: setup at SS 12.2 ps (0 endpoints below 0), hold at FF 2.1 ps (0 endpoints below 0), 1 pins over the slew limit at SS, 0 at FF, 0 clock pins over 60 ps at TT
+    [INFO FLW-9823] ECO: 0 hold buffers
+    [INFO FLW-9840] ECO: place8381/A at 331.6 ps at slow (limit 320.0 ps)
+    [INFO FLW-9841] ECO: 1 loads of r_data[366] over their slew limit behind eco_split_0 at (249.5 36.3)
+    [INFO FLW-9849] ECO: 32 block input pins matched, 16 drivers over 120 ps at SS, 15 upsized
+    [INFO FLW-9810] ECO after repairs, new nets unrouted: setup at SS 12.2 ps (0 endpoints below 0), hold at FF 2.1 ps (0 endpoints below 0), 0 pins over the slew limit at SS, 0 at FF, 0 clock pins over 60 ps at TT
+    [INFO FLW-9830] ECO: 1 cells added and 15 resized, wires of 31 of their 32 nets destroyed
+    [INFO FLW-9843] ECO: 238 untouched nets that the incremental global route stripped take back their routed wires
+    [INFO FLW-9862] ECO wires: 32 nets rerouted in a window of 354.7 x 139.8 um at (99.4 6.5)
+    [INFO FLW-9871] ECO wires: 36 router markers: 0 on the rerouted nets, 36 on held wiring in the window, 0 outside it
+    [INFO FLW-9881] Reroute: the router left no marker, wires unchanged
+
+The upper slices' scan inputs went from 172.7 to 246.2 ps to 136.4 to
+227.2 ps at SS. The sixteenth driver over 120 ps, that of
+``u_slice6/scan_in[2]``, kept its size, since no size up to BUFx12 lowered
+its slew; the log gives no figure for it. Flat timing is where these
+inputs are judged (route 9's record). The scratch router's faults after its first pass
+and each pass after it: 1,184, 129, 49, 42, 36, 36, none on the 32
+rerouted nets. The stage took 38 minutes, from the routed database to
+the GDS at 07:19 by the machine's clock.
+
+.. image:: rop_top_route_11.png
+
+The routed top after the ECO (``make -f flow/rop_top.mk image
+IMAGE_STAGE=6_final``): the same floorplan as route 9, the eight slices
+in two rows of four, the strip of top logic along the south edge and the
+three channels with no cell in them.
+
+Sign-off
+--------
+
+The whole sign-off run of the top (``make signoff-top NUM_CORES=10``) and
+a run of the timing group alone (``signoff run signoff/rop_top.toml
+--only timing --out build/signoff_r11_timing -j 4``) began at 07:22 by
+the machine's clock. Not run when this record was written: any result of
+the two, flat timing, core skew, the SLVT share, the channels, the scan
+flush and idle power across both levels (``make measure``).
