@@ -389,13 +389,13 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers
      - 58.5% (cell area 4,696.2 um2)
    * - rop_top route 11 (``make top-final``, 14 threads, on rop_slice route 5's second build; the RTL of commit bfb784d, views with OCV)
-     - detailed route, 0 violations after 10 passes (3 h 4 min); 2,515 hold buffers at the tree and 227 at global route, nearly all on scan hops between top registers; ECO running when this row was written
-     - +7.2 ps at global route, +12.2 ps routed (ECO's timing)
-     -
-     - +9.1 ps at global route, -5.4 ps routed at 59 endpoints before the ECO
+     - routed (0 violations after 10 passes, 3 h 4 min), ECO (630 swaps, 15 scan-input drivers upsized), GDS; sign-off timing group passes (``--only timing``); whole sign-off run 26 checks passed and none failed, drc and four more still running when this row was written; flat timing passes in both modes (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew 74.8 ps at SS
+     - +12.2 ps
      - 0
-     - 0 router violations
-     -
+     - +2.1 ps
+     - 0
+     - 0 router violations; LVS clean
+     - SLVT 13.23% of the unit's logic cells
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset
 of 0.021 um at both levels, which the mirrored top columns need (rop_top

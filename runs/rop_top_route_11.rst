@@ -138,9 +138,68 @@ three channels with no cell in them.
 Sign-off
 --------
 
-The whole sign-off run of the top (``make signoff-top NUM_CORES=10``) and
-a run of the timing group alone (``signoff run signoff/rop_top.toml
---only timing --out build/signoff_r11_timing -j 4``) began at 07:22 by
-the machine's clock. Not run when this record was written: any result of
-the two, flat timing, core skew, the SLVT share, the channels, the scan
-flush and idle power across both levels (``make measure``).
+The whole sign-off run of the top (``make signoff-top NUM_CORES=10``, into
+``build/signoff/rop_top``) and a run of the timing group alone (``signoff
+run signoff/rop_top.toml --only timing --out build/signoff_r11_timing -j
+4``) began side by side at 07:22 by the machine's clock, on rop_slice
+route 5's sign-off run of its second build (SIGNOFF PASS). The timing
+group::
+
+    SIGNOFF PARTIAL rop_top (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, ...
+
+with setup +12.2 ps at SS (0.012244 ns) and hold +2.1 ps at FF
+(0.002116 ns) in the functional mode (route 9, ``r9j``: +11.7 and
++5.6 ps), hold +25.6 ps at SS and +17.0 ps at TT; worst slew 299.7 ps at
+SS against 320 ps (``u_link7/_335_/Y``; ``r9j``: 266.0 ps); clock slew
+46.7 ps at TT against 60 ps (``r9j``: 56.4 ps); port skew of ``clk``
+25.5 ps at SS against 47.15 ps (``r9j``: 29.4 ps); clock insertion 552,
+399 and 312 ps of ``clk`` and 236, 166 and 127 ps of ``ring_clk`` at SS,
+TT and FF.
+
+The whole run had passed 26 checks and failed none when this record was
+written (lock, placement, size, structure, design, grid, electrical,
+parasitics, slack, corners, equiv, macros, coverage, crossings,
+exceptions, clocks, constrained, sdc, bench, gatesim, power, rtl,
+routing, ir, lvs, mutants; frozen, antenna and rebuilt not applicable);
+drc, levels, goals, faults and record were still to come.
+
+Own measurements
+----------------
+
+On the timing group's netlist and parasitics, with those of rop_slice
+route 5's sign-off run (``make -k -j2 -f scripts/measure.mk flat-timing
+core-skew TOP_NETLIST=build/signoff_r11_timing/layout/final.v
+TOP_SPEF=build/signoff_r11_timing/parasitics/%.spef
+MEASURE_OUT=build/measure_r11``)::
+
+    session       setup WNS    setup TNS  count   hold WNS     hold TNS  count
+    func_SS            11.2          0.0      0       25.6          0.0      0
+    func_FF           168.5          0.0      0        1.6          0.0      0
+    shift_SS         7114.3          0.0      0       32.0          0.0      0
+    shift_FF         7454.5          0.0      0       12.1          0.0      0
+
+    func_SS      setup  into           23.1  u_link6/slice_rst_n$_DFF_P_/QN -> u_slice6/u_valid_bits.buffers[0].words[0].u_gate.u_icg/ENA
+    func_FF      hold   out of         22.6  u_slice1/u_output_fifo.entry[0].data[60]$_DFF_P_/QN -> u_receive1/entry0[60]$_DFF_P_/D
+
+Flat timing passes in both modes at SS and FF: setup +11.2 ps at SS and
+hold +1.6 ps at FF (route 9 on rop_slice route 4: +11.2 and +1.0 ps);
+across the slice boundary setup +23.1 ps into the slices and hold
++22.6 ps out of them. Core skew across both levels, registers of both
+levels: 74.8 ps at SS and 68.4 ps at FF (route 9: 88.6 and 71.3 ps);
+``Core skew within 100 ps at FF and SS``.
+
+``make -k -f scripts/measure.mk slvt-share channels
+MEASURE_OUT=build/measure_r11`` on the routed databases::
+
+    level      copies     cells      SLVT   share   +physical      SLVT   share
+    rop_slice       8     36385      4724  12.98%       76756      9761  12.72%
+    rop_top         1     30372      4732  15.58%      106277     11927  11.22%
+    unit            1    321452     42524  13.23%      720325     90015  12.50%
+
+13.23% of the unit's logic cells are SLVT (limit 32%). The six channels
+are 11.790 to 11.826 um wide and the row gap 11.880 um, with no cell in
+them.
+
+Not run when this record was written: the scan flush and idle power on
+route 11's netlists (``make -f scripts/sim.mk scan-flush idle-power``,
+started at 08:00).

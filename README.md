@@ -29,14 +29,18 @@ the current RTL. On it:
   hold +6.4 ps, the figures of route 4. Route 5 has been built twice, on
   two machines, with the same ECO, picture and sign-off figures; the
   second build was made from a checkout of commit 50dcb2c.
-- `rop_top` is **not signed off**. Route 11, the first top on this RTL
-  and on the views with OCV, was built by `make top-final` on route 5's
-  second build through detailed route (0 overflow at global route, 0
-  router violations after the tenth pass, setup +12.2 ps and hold
-  -5.4 ps at 59 endpoints in the ECO stage's own timing before its
-  repairs; run record rop_top route 11). Its ECO was running when these
-  figures were written; its sign-off run and flat timing across both
-  levels are still to come.
+- `rop_top` is **not yet signed off**: route 11, the first top on this
+  RTL and on the views with OCV, is routed and through its ECO (`make
+  top-final` on route 5's second build; run record rop_top route 11), and
+  its whole sign-off run had passed 26 checks and failed none, with drc,
+  levels, goals, faults and record still running, when these figures
+  were written. Its timing group alone (`signoff run --only timing`)
+  passes: setup +12.2 ps at SS, hold +2.1 ps at FF, worst slew 299.7 ps
+  against 320 ps, clock slew 46.7 ps, port skew 25.5 ps. Flat timing
+  across both levels on route 11 and route 5 passes in both modes at SS
+  and FF (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew is 74.8 ps
+  at SS and 68.4 ps at FF, and 13.23% of the unit's logic cells are
+  SLVT.
 
 Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
 after its second ECO (`r9j`), on the RTL before commit bfb784d and on
@@ -59,7 +63,8 @@ the slice with route 9 of the top (`r9e`, which missed flat setup, and
 
 The table gives the figures of the slice on route 5 (equal to route 4's)
 and of the top on route 9 (`r9j`), that is on the RTL before commit
-bfb784d, until route 11 is signed off; the bench figures and the
+bfb784d, until route 11 is signed off (route 11's figures so far are
+above and in its run record); the bench figures and the
 four-state reset simulation are those of the current RTL (the bench in
 route 5's sign-off run).
 
@@ -248,10 +253,11 @@ scan-flush reset-four-state idle-power`; `self-test` and
 
 ## Open
 
-- `rop_top` is not signed off on the current RTL, and no release rests
-  on it: route 11's detailed route, its ECO, its sign-off run, flat
-  timing and the own measurements across both levels are outstanding
-  (run record rop_top route 11). The make steps keep the sha256 of their
+- `rop_top` is not yet signed off on the current RTL, and no release
+  rests on it: route 11's whole sign-off run had not ended (drc, levels,
+  goals, faults and record outstanding), and its scan flush and idle
+  power had not been measured, when these figures were written (run
+  record rop_top route 11). The make steps keep the sha256 of their
   inputs, so a later `make signoff` in the same folder skips each
   finished level and resumes the top's flow at the stage that was cut
   off; from an empty build folder the chain takes longer than one
