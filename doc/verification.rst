@@ -265,7 +265,7 @@ survivors:
      - matters only for a tile start while a tile is open, which the
        specification calls a sender error without a defined outcome
    * - top
-     - ``rop_status_sync.v:74``, ``ring_tiles_done[14]`` stuck at 0
+     - ``rop_status_sync.v:76``, ``ring_tiles_done[14]`` stuck at 0
      - needs 16,384 tiles, about 90 s of simulation for one run. The ring's
        unit bench catches it: with this mutation made by hand in a copy of
        the RTL (lint's unused-signal warning switched off), 3 of its 304

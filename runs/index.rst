@@ -389,7 +389,7 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers
      - 58.5% (cell area 4,696.2 um2)
    * - rop_top route 11 (``make top-final``, 14 threads, on rop_slice route 5's second build; the RTL of commit bfb784d, views with OCV)
-     - routed (0 violations after 10 passes, 3 h 4 min), ECO (630 swaps, 15 scan-input drivers upsized), GDS; sign-off timing group passes (``--only timing``); whole sign-off run 26 checks passed and none failed, drc and four more still running when this row was written; flat timing passes in both modes (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew 74.8 ps at SS
+     - routed (0 violations after 10 passes, 3 h 4 min), ECO (630 swaps, 15 scan-input drivers upsized), GDS; sign-off timing group passes (``--only timing``); whole sign-off run SIGNOFF FAIL on record alone (29 passed; excepted endpoints 5,062 against the recorded 5,050); scan flush passes; flat timing passes in both modes (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew 74.8 ps at SS
      - +12.2 ps
      - 0
      - +2.1 ps

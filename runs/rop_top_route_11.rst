@@ -156,12 +156,39 @@ SS against 320 ps (``u_link7/_335_/Y``; ``r9j``: 266.0 ps); clock slew
 399 and 312 ps of ``clk`` and 236, 166 and 127 ps of ``ring_clk`` at SS,
 TT and FF.
 
-The whole run had passed 26 checks and failed none when this record was
-written (lock, placement, size, structure, design, grid, electrical,
-parasitics, slack, corners, equiv, macros, coverage, crossings,
-exceptions, clocks, constrained, sdc, bench, gatesim, power, rtl,
-routing, ir, lvs, mutants; frozen, antenna and rebuilt not applicable);
-drc, levels, goals, faults and record were still to come.
+The whole run ended at 08:12 by the machine's clock, in 50 minutes (drc
+2,901 s of it)::
+
+    FAIL  record       21 of 22 items passed, 0 s
+            fail excepted_endpoints: 5062, recorded as 5050 (within 0.02)
+    SIGNOFF FAIL rop_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but record passed: among them slack, electrical, clocks, ir
+(1.28% on VDD and 1.31% on VSS against 2%; ``r9j``: 1.37% and 1.46%),
+routing (0 violations, 0 opens, 0 shorts), drc (258 rules, no marker),
+lvs (0 opens of 30,766 nets, 0 shorts), levels (rop_slice route 5's
+whole run on this GDS), bench (16 items), coverage, gatesim and mutants
+(28 of 30 and 18 of 20; the survivors ``rop_status_sync.v:76``,
+``rop_clock_gate.v:9``, ``rop_resolve.v:39`` and ``rop_resolve.v:69``,
+the four of the verification plan's list). Cell area 4,508.4 um2, wire
+548,356 um, 200.0 mW for the unit in the sustained workload at TT
+(``r9j``: 4,548.5 um2, 554,023 um, 199.6 mW).
+
+The record check compares the run's main figures with
+``runs/signoff.csv``, which holds ``r9j``'s: the endpoints under timing
+exceptions went from 5,050 to 5,062, beyond its 2%, and every other
+figure lies within it. The twelve new endpoints were not listed one by
+one, so which change added them is not established; the RTL of commit
+bfb784d, which adds paths from the core reset synchronizer to four output
+ports and to ``status_idle``, is the candidate (``make -f
+scripts/measure.mk exceptions`` lists the endpoints under each
+exception, and was not run on route 11). The exceptions check itself
+passed (each exception has its reason and matches real paths). The
+figures are renewed by a run with ``--record``; a run of the timing group
+with ``--record`` (``signoff run signoff/rop_top.toml --only timing
+--record --out build/signoff_r11_rec -j 12``) was started at 08:24 and
+had not ended when this record was written. Route 11 is signed off only
+once a whole run on the renewed record ends in SIGNOFF PASS.
 
 Own measurements
 ----------------
@@ -200,6 +227,9 @@ MEASURE_OUT=build/measure_r11`` on the routed databases::
 are 11.790 to 11.826 um wide and the row gap 11.880 um, with no cell in
 them.
 
-Not run when this record was written: the scan flush and idle power on
-route 11's netlists (``make -f scripts/sim.mk scan-flush idle-power``,
-started at 08:00).
+``make -f scripts/sim.mk scan-flush idle-power`` with the timing group's
+netlist and TT parasitics (``SIM_TOP_NETLIST``, ``SIM_TOP_SPEF``)::
+
+    SCAN PASS 36 chains, 8192 shift cycles
+
+Idle power had not ended when this record was written.

@@ -31,16 +31,19 @@ the current RTL. On it:
   second build was made from a checkout of commit 50dcb2c.
 - `rop_top` is **not yet signed off**: route 11, the first top on this
   RTL and on the views with OCV, is routed and through its ECO (`make
-  top-final` on route 5's second build; run record rop_top route 11), and
-  its whole sign-off run had passed 26 checks and failed none, with drc,
-  levels, goals, faults and record still running, when these figures
-  were written. Its timing group alone (`signoff run --only timing`)
-  passes: setup +12.2 ps at SS, hold +2.1 ps at FF, worst slew 299.7 ps
-  against 320 ps, clock slew 46.7 ps, port skew 25.5 ps. Flat timing
-  across both levels on route 11 and route 5 passes in both modes at SS
-  and FF (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew is 74.8 ps
-  at SS and 68.4 ps at FF, and 13.23% of the unit's logic cells are
-  SLVT.
+  top-final` on route 5's second build; run record rop_top route 11).
+  Its whole sign-off run (`make signoff-top`) ends in SIGNOFF FAIL on the
+  record check alone: 29 checks pass, among them slack (setup +12.2 ps
+  at SS, hold +2.1 ps at FF), electrical, clocks, ir (1.28% and 1.31%),
+  routing, drc, lvs, levels and mutants (28/30, 18/20), and the endpoints
+  under timing exceptions (5,062) differ by more than 2% from the 5,050
+  recorded for route 9 in `runs/signoff.csv`. A run with `--record`
+  renews the recorded figures; route 11 is signed off once a whole run on
+  them ends in SIGNOFF PASS. Flat timing across both levels on route 11
+  and route 5 passes in both modes at SS and FF (setup +11.2 ps at SS,
+  hold +1.6 ps at FF), core skew is 74.8 ps at SS and 68.4 ps at FF,
+  13.23% of the unit's logic cells are SLVT, the channels are plain, and
+  all 36 scan chains flush on route 11's netlists.
 
 Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
 after its second ECO (`r9j`), on the RTL before commit bfb784d and on
@@ -254,16 +257,21 @@ scan-flush reset-four-state idle-power`; `self-test` and
 ## Open
 
 - `rop_top` is not yet signed off on the current RTL, and no release
-  rests on it: route 11's whole sign-off run had not ended (drc, levels,
-  goals, faults and record outstanding), and its scan flush and idle
-  power had not been measured, when these figures were written (run
-  record rop_top route 11). The make steps keep the sha256 of their
-  inputs, so a later `make signoff` in the same folder skips each
-  finished level and resumes the top's flow at the stage that was cut
-  off; from an empty build folder the chain takes longer than one
-  working session (the slice 1 hour 42 minutes to its views, the top
-  about 40 minutes to global route, then a detailed route of several
-  hours and sign-off's drc check of about 1.5 hours on the top).
+  rests on it: route 11's whole sign-off run fails the record check
+  (excepted endpoints 5,062 against route 9's 5,050), which a run with
+  `--record` and a whole run after it close; which change added the
+  twelve endpoints is not established; idle power on route 11 had not
+  been measured (run record rop_top route 11). The make steps keep the
+  sha256 of their inputs, so a later `make signoff` in the same folder
+  skips each finished level and resumes the top's flow at the stage that
+  was cut off; from an empty build folder the chain took 7 hours 15
+  minutes on this machine (the slice 1 hour 42 minutes to its views, the
+  top 40 minutes to global route, 3 hours 4 minutes of detailed route, 38
+  minutes of ECO, 50 minutes of the top's sign-off run).
+- The tree's hold repair on route 11 put in 2,515 buffers (route 9: 322),
+  nearly all on scan hops between the top's registers under clock gates
+  whose clocks arrive 22 to 38 ps apart at FF; why the count rose from
+  route 9 is not found.
 - No release rests yet on one `make signoff` run from a clean checkout.
   Releases 1.0 and 1.1 named route 9, whose chain from a clean checkout
   (commit f0c93c6) lost its top ECO with the session that ran it, and
@@ -280,4 +288,4 @@ scan-flush reset-four-state idle-power`; `self-test` and
   enable is held at 1, so flat timing in shift mode times only ungated
   registers (sign-off itself times them), and the budgets use the func
   sessions.
-- Six mutants survive the bench (top 13, 20, 98, 106; slice 6, 25); `doc/verification.rst` gives each reason.
+- Six mutants survive the bench (top 13, 20, 98, 106 in route 9's run and 13, 20, 99, 108, the same four changes, in route 11's; slice 6, 25); `doc/verification.rst` gives each reason.
