@@ -186,9 +186,17 @@ exception, and was not run on route 11). The exceptions check itself
 passed (each exception has its reason and matches real paths). The
 figures are renewed by a run with ``--record``; a run of the timing group
 with ``--record`` (``signoff run signoff/rop_top.toml --only timing
---record --out build/signoff_r11_rec -j 12``) was started at 08:24 and
-had not ended when this record was written. Route 11 is signed off only
-once a whole run on the renewed record ends in SIGNOFF PASS.
+--record --out build/signoff_r11_rec -j 12``) renewed the seven figures
+of that group in ``runs/signoff.csv``::
+
+    N/A   record       7 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.943 setup_slack_ns=0.012244 hold_slack_ns=0.002116 timed_endpoints=25184 exceptions=10 excepted_endpoints=5062 max_delays_ns=10.943
+    SIGNOFF PARTIAL rop_top (not signed off): 8 passed; not applicable: record; ...
+
+The file's other rows for the top are still ``r9j``'s, which the whole
+run found within 2% of route 11's. Route 11 is signed off only once a
+whole run on the renewed record ends in SIGNOFF PASS; none was run
+after the renewal.
 
 Own measurements
 ----------------
@@ -232,4 +240,10 @@ netlist and TT parasitics (``SIM_TOP_NETLIST``, ``SIM_TOP_SPEF``)::
 
     SCAN PASS 36 chains, 8192 shift cycles
 
-Idle power had not ended when this record was written.
+and for idle power::
+
+    POWER sustained total 161.9674 mW, macros 95.0602 mW, standard cells 66.9071 mW
+    POWER idle total 7.8183 mW, macros 4.1248 mW, standard cells 3.6935 mW
+    POWER PASS idle 5.52% of sustained, under 15%
+
+(``r9j`` with route 4: 5.42%, 3.64 of 67.05 mW).

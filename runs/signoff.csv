@@ -28,13 +28,13 @@ rop_top,bench_writeout_cycles,303
 rop_top,cell_area_um2,4548.48
 rop_top,core_area_um2,121566
 rop_top,die_area_um2,123247
-rop_top,excepted_endpoints,5050
+rop_top,excepted_endpoints,5062
 rop_top,exceptions,10
-rop_top,hold_slack_ns,0.005626
+rop_top,hold_slack_ns,0.002116
 rop_top,max_delays_ns,10.943
 rop_top,period_ns,0.943
 rop_top,power_mw,200.143
-rop_top,setup_slack_ns,0.0117
+rop_top,setup_slack_ns,0.012244
 rop_top,synth_cells,20272
 rop_top,timed_endpoints,25184
 rop_top,wire_length_um,554023

@@ -37,13 +37,15 @@ the current RTL. On it:
   at SS, hold +2.1 ps at FF), electrical, clocks, ir (1.28% and 1.31%),
   routing, drc, lvs, levels and mutants (28/30, 18/20), and the endpoints
   under timing exceptions (5,062) differ by more than 2% from the 5,050
-  recorded for route 9 in `runs/signoff.csv`. A run with `--record`
-  renews the recorded figures; route 11 is signed off once a whole run on
-  them ends in SIGNOFF PASS. Flat timing across both levels on route 11
+  recorded for route 9 in `runs/signoff.csv`. A run of the timing group
+  with `--record` has since renewed that figure, the slacks and the
+  other timing figures in the file; route 11 is signed off once a whole
+  run on them ends in SIGNOFF PASS, which has not been run. Flat timing across both levels on route 11
   and route 5 passes in both modes at SS and FF (setup +11.2 ps at SS,
   hold +1.6 ps at FF), core skew is 74.8 ps at SS and 68.4 ps at FF,
-  13.23% of the unit's logic cells are SLVT, the channels are plain, and
-  all 36 scan chains flush on route 11's netlists.
+  13.23% of the unit's logic cells are SLVT, the channels are plain, all
+  36 scan chains flush on route 11's netlists, and idle power is 5.52% of
+  sustained (standard cells, 3.69 of 66.91 mW).
 
 Release 1.2 (`doc/release.rst`) is rop_slice route 4 with rop_top route 9
 after its second ECO (`r9j`), on the RTL before commit bfb784d and on
@@ -257,11 +259,11 @@ scan-flush reset-four-state idle-power`; `self-test` and
 ## Open
 
 - `rop_top` is not yet signed off on the current RTL, and no release
-  rests on it: route 11's whole sign-off run fails the record check
-  (excepted endpoints 5,062 against route 9's 5,050), which a run with
-  `--record` and a whole run after it close; which change added the
-  twelve endpoints is not established; idle power on route 11 had not
-  been measured (run record rop_top route 11). The make steps keep the
+  rests on it: route 11's whole sign-off run failed the record check
+  (excepted endpoints 5,062 against route 9's 5,050); the timing figures
+  are now recorded, and a whole run after it is still to be made; which
+  change added the twelve endpoints is not established (run record
+  rop_top route 11). The make steps keep the
   sha256 of their inputs, so a later `make signoff` in the same folder
   skips each finished level and resumes the top's flow at the stage that
   was cut off; from an empty build folder the chain took 7 hours 15
