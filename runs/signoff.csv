@@ -25,7 +25,7 @@ rop_top,bench_samples_per_cycle,14.78
 rop_top,bench_sustained_end_ns,2048
 rop_top,bench_sustained_start_ns,642
 rop_top,bench_writeout_cycles,303
-rop_top,cell_area_um2,4548.48
+rop_top,cell_area_um2,4508.35
 rop_top,core_area_um2,121566
 rop_top,die_area_um2,123247
 rop_top,excepted_endpoints,5062
@@ -33,8 +33,8 @@ rop_top,exceptions,10
 rop_top,hold_slack_ns,0.002116
 rop_top,max_delays_ns,10.943
 rop_top,period_ns,0.943
-rop_top,power_mw,200.143
+rop_top,power_mw,199.989
 rop_top,setup_slack_ns,0.012244
-rop_top,synth_cells,20272
+rop_top,synth_cells,20265
 rop_top,timed_endpoints,25184
-rop_top,wire_length_um,554023
+rop_top,wire_length_um,548356
