@@ -10,17 +10,15 @@ eight ``rop_slice`` partitions. Its ports and registers are specified in the
 Velar-ROP interface specification.
 
 ``rop_slice`` is signed off under the port budget adopted from the flat
-run (rop_slice route 4). ``rop_top``'s last route (run record rop_top
-route 9, after its second ECO, on rop_slice route 4, flow variant ``r9j``)
-ends its whole sign-off in SIGNOFF PASS, flat timing across both levels
-passes in both modes at SS and FF, and core skew across both levels holds
-(88.6 ps at SS). Figures marked "route 9" below come from that route and
-its sign-off runs (``r9j``, or ``r9i`` on route 3's views where ``r9j``
-gave no figure); figures marked "route 8"
-and "route 7" come from the routes before it, with the same floorplan,
-pins and scan chains, where route 9 gave no figure. Figures marked "route 6" come from
-the route before it, on the same floorplan, pins and scan chains. Figures that
-rest on the typical-only SRAM view are estimates.
+run (rop_slice route 5, with route 4's figures). ``rop_top``'s last route
+(run record rop_top route 11, on rop_slice route 5, flow variant ``base``)
+ends its whole sign-off in SIGNOFF PASS on the current RTL, flat timing
+across both levels passes in both modes at SS and FF, and core skew across
+both levels holds (74.8 ps at SS). Figures marked "route 11" below come
+from that route and its sign-off runs. Figures marked "route 9", "route 8",
+"route 7" and "route 6" come from earlier routes with the same floorplan,
+pins and scan chains, where route 11 gave no figure. Figures that rest on
+the typical-only SRAM view are estimates.
 
 Outline and pins
 ----------------
@@ -106,21 +104,21 @@ from the bumps. It is shared between the levels, since their drops add:
    * - ``rop_slice``
      - 1.0%
      - 0.58% (4.05 mV)
-     - sign-off of rop_slice route 4
+     - sign-off of rop_slice route 5
    * - ``rop_top``
      - 2.0%
-     - 1.37% VDD, 1.46% VSS, in the strip's top row
-     - sign-off of route 9
+     - 1.28% VDD, 1.31% VSS
+     - sign-off of route 11
    * - unit
      - 3%
-     - 2.04% at most, the sum of the two
+     - 1.89% at most, the sum of the two
      -
 
 The drop of the GPU's grid and package ahead of the bumps is not part of
 the 3%. The analysis feeds each slice's whole current at its supply points,
 and uses 1.2 mW for each of the 32 SRAMs. The unit drew 199.5 mW in the
 sustained workload at TT, 186.9 mW of it in the eight slices (sign-off of
-route 7, an estimate; route 9 on rop_slice route 4: 200.1 mW).
+route 7, an estimate; route 11 on rop_slice route 5: 200.0 mW).
 
 Clocks
 ------
@@ -131,7 +129,7 @@ are fed. The port budgets below count from the mean clock arrival at the
 unit's own registers, so the GPU balances its tree against that insertion
 delay, which the unit's Liberty views carry as their clock tree arcs.
 
-.. list-table:: Clocks, with insertion as the mean arrival at the port registers (sign-off of route 9)
+.. list-table:: Clocks, with insertion as the mean arrival at the port registers (sign-off of route 11)
    :header-rows: 1
 
    * - Clock
@@ -140,23 +138,24 @@ delay, which the unit's Liberty views carry as their clock tree arcs.
      - Notes
    * - ``clk``
      - 0.943 ns (1.06 GHz)
-     - 555 / 399 / 310 ps
+     - 552 / 399 / 312 ps
      - Fragment port, slices, AXI master
    * - ``ring_clk``
      - 5.0 ns (200 MHz)
-     - 235 / 166 / 127 ps
+     - 236 / 166 / 127 ps
      - Ring node only, asynchronous to ``clk``
    * - both, ``shift`` mode
      - 10.0 ns (100 MHz)
      -
      - Scan shift
 
-Route 9's tree aims the top's registers at the slices' mean register
-arrival. Measured flat across both levels on route 9 with rop_slice route 4
-at SS, the slices' registers see ``clk`` between 493.7 and 650.1 ps and the
-top's between 489.7 and 615.9 ps, so core skew is 88.6 ps against the
-specification's 100 ps (71.3 ps at FF). The top's port registers lie within 29.4 ps of
-their mean.
+The top's tree aims the top's registers at the slices' mean register
+arrival. Measured flat across both levels on route 11 with rop_slice
+route 5 at SS, the slices' registers see ``clk`` between 486.7 and
+636.7 ps and the top's between 491.2 and 612.0 ps (earliest early to
+latest late arrival), so core skew is 74.8 ps against the specification's
+100 ps (68.4 ps at FF). The top's port registers lie within 25.5 ps of
+their mean (sign-off of route 11).
 
 ``ring_clk`` has no phase or frequency relation to ``clk``. Every crossing
 between them is inside the unit, through an 8-entry Gray-pointer FIFO and
@@ -248,8 +247,8 @@ setup uncertainty. Inputs are timed with a BUFx2 driver and outputs with a
 stage at the east edge. ``frag_ready``, ``axi_awvalid``, ``axi_wvalid`` and
 ``axi_bready`` then pass one AND gate with the core reset, which holds them
 low from the assertion of ``rst_n``. ``test_mode`` and ``scan_en`` are static
-in every mode and have no budget. Setup of route 9 is met at every corner
-(+11.7 ps at SS), and hold at FF (+5.6 ps).
+in every mode and have no budget. Setup of route 11 is met at every corner
+(+12.2 ps at SS), and hold at every corner (+2.1 ps at FF).
 
 The budgets count from the register nearest the mean clock arrival, which
 the sign-off command's SDC helper picks in each timing session. That
@@ -342,7 +341,7 @@ Slice abstract and constraint set
 
 The slice is placed eight times inside ``rop_top`` and is handed off for
 hierarchical work on the unit. Its abstract and views come from the routed
-slice (rop_slice route 4) and hold in all eight places as long as its
+slice (rop_slice route 5) and hold in all eight places as long as its
 neighbours keep the constraint set's terms. The port budgets are those
 adopted from the flat run (Velar-ROP slice port budgets), each counted
 from the mean clock arrival at the slice's registers.
@@ -393,17 +392,16 @@ from the mean clock arrival at the slice's registers.
      - passed, with setup +11.2 ps at SS, hold +6.4 ps at FF, worst output slew
        75.9 ps (``r_data[43]``), clock skew 64.0 ps, IR drop 0.58%
 
-Flat timing of route 9 of the top on rop_slice route 4 passes in both
-modes at SS and FF: setup +11.2 ps at SS, hold +1.0 ps at FF, across the
-boundary setup +32.5 ps into the slices and +95.2 ps out of them, hold
-+32.7 ps out of them at FF. The slice's views give each input a
+Flat timing of route 11 of the top on rop_slice route 5 passes in both
+modes at SS and FF: setup +11.2 ps at SS, hold +1.6 ps at FF, across the
+boundary setup +23.1 ps into the slices and +112.7 ps out of them at SS,
+hold +22.6 ps out of them at FF. The slice's views give each input a
 scalar setup figure taken with an ideal edge at the pin, so a slice input
 reached through a long wire is slower than the views say: the scan inputs
-of the upper slices reach their pins at 115 to 224 ps of slew up the
-channels from BUFx12 drivers at the channels' feet (215 to 315 ps behind
-the BUFx2 that route 9's first ECO left, when flat setup missed by
-26.2 ps there). An integrator who drives the slice's inputs through long
-wires should allow for that.
+of the upper slices reach their pins at 136 to 227 ps of slew at SS up the
+channels (route 11, after the ECO upsized 15 of their 16 drivers). An
+integrator who drives the slice's inputs through long wires should allow
+for that.
 
 Hand-off views
 --------------

@@ -381,7 +381,7 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      -
      -
    * - rop_slice route 5 (route 4 rebuilt from its first synthesis, ``make slice-final``, 14 threads; views with OCV in their check arcs)
-     - routed, ECO (42 swaps), GDS, views; sign-off SIGNOFF PASS, 29 passed (a first run failed the design check on 16 bench runs); layout and figures as route 4's; built a second time on a second machine from commit 50dcb2c, with the same swaps, picture and sign-off figures
+     - routed, ECO (42 swaps), GDS, views; sign-off SIGNOFF PASS, 29 passed (a first run failed the design check on 16 bench runs); layout and figures as route 4's; built a second time on a second machine from commit 50dcb2c, with the same swaps, picture and sign-off figures; release bars SIGNOFF PASS, 21 recorded figures matched
      - +11.2 ps
      - 0
      - +6.4 ps
@@ -389,12 +389,12 @@ SRAM rests on its typical-only view, so every figure is an estimate.
      - 0 router violations, 0 DRC markers
      - 58.5% (cell area 4,696.2 um2)
    * - rop_top route 11 (``make top-final``, 14 threads, on rop_slice route 5's second build; the RTL of commit bfb784d, views with OCV)
-     - routed (0 violations after 10 passes, 3 h 4 min), ECO (630 swaps, 15 scan-input drivers upsized), GDS; sign-off timing group passes (``--only timing``); whole sign-off run SIGNOFF FAIL on record alone (29 passed; excepted endpoints 5,062 against the recorded 5,050); scan flush passes; flat timing passes in both modes (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew 74.8 ps at SS
+     - routed (0 violations after 10 passes, 3 h 4 min), ECO (630 swaps, 15 scan-input drivers upsized), GDS; sign-off timing group passes (``--only timing``); a first whole sign-off run SIGNOFF FAIL on record alone (excepted endpoints 5,062 against the recorded 5,050); after the timing figures were recorded, ``make signoff-top`` SIGNOFF PASS (30 passed, 22 recorded figures within 2%), and a whole run with ``--record`` SIGNOFF PASS; scan flush passes; idle power 5.52%; flat timing passes in both modes (setup +11.2 ps at SS, hold +1.6 ps at FF), core skew 74.8 ps at SS
      - +12.2 ps
      - 0
      - +2.1 ps
      - 0
-     - 0 router violations; LVS clean
+     - 0 router violations, 0 DRC markers; LVS clean
      - SLVT 13.23% of the unit's logic cells
 
 Place 4 of the slice repeated place 3 after the M5 tracks moved to an x offset

@@ -112,3 +112,20 @@ flow::
 with setup +11.183 ps, hold +6.35 ps, cell area 4,696.2 um2, wire
 170,170 um and 23.435 mW, as in the first build. This build is the slice
 under rop_top route 11.
+
+Release bars
+------------
+
+On the second build, with ``runs/signoff.csv`` holding route 4's slice
+figures, the release bars (``signoff run signoff/rop_slice.toml
+--release -j 6 --out build/signoff_rel_slice``)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All 21 recorded figures matched (setup +11.183 ps, hold +6.35 ps, cell
+area 4,696.2 um2, wire 170,170 um, 23.435 mW, 31,609 cells after
+synthesis). Its drc drew 36 of the slice's 117 windows, and 7,640
+markers in 14 rules that stock blocks break too were not judged, as
+sign-off notes; the mutant survivors are 6 and 25, those of the
+verification plan's list.

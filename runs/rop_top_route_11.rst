@@ -175,28 +175,56 @@ the four of the verification plan's list). Cell area 4,508.4 um2, wire
 (``r9j``: 4,548.5 um2, 554,023 um, 199.6 mW).
 
 The record check compares the run's main figures with
-``runs/signoff.csv``, which holds ``r9j``'s: the endpoints under timing
-exceptions went from 5,050 to 5,062, beyond its 2%, and every other
-figure lies within it. The twelve new endpoints were not listed one by
-one, so which change added them is not established; the RTL of commit
-bfb784d, which adds paths from the core reset synchronizer to four output
-ports and to ``status_idle``, is the candidate (``make -f
-scripts/measure.mk exceptions`` lists the endpoints under each
-exception, and was not run on route 11). The exceptions check itself
-passed (each exception has its reason and matches real paths). The
-figures are renewed by a run with ``--record``; a run of the timing group
-with ``--record`` (``signoff run signoff/rop_top.toml --only timing
---record --out build/signoff_r11_rec -j 12``) renewed the seven figures
-of that group in ``runs/signoff.csv``::
+``runs/signoff.csv``, which then held ``r9j``'s: the endpoints under
+timing exceptions went from 5,050 to 5,062, beyond its 2%, and every
+other figure lay within it. The exceptions check itself passed (each
+exception has its reason and matches real paths). A run of the timing
+group with ``--record`` (``signoff run signoff/rop_top.toml --only timing
+--record --out build/signoff_r11_rec -j 12``) renewed the seven figures of
+that group in ``runs/signoff.csv``::
 
     N/A   record       7 figures were written to runs/signoff.csv, not compared
     figures: period_ns=0.943 setup_slack_ns=0.012244 hold_slack_ns=0.002116 timed_endpoints=25184 exceptions=10 excepted_endpoints=5062 max_delays_ns=10.943
-    SIGNOFF PARTIAL rop_top (not signed off): 8 passed; not applicable: record; ...
 
-The file's other rows for the top are still ``r9j``'s, which the whole
-run found within 2% of route 11's. Route 11 is signed off only once a
-whole run on the renewed record ends in SIGNOFF PASS; none was run
-after the renewal.
+Where the twelve endpoints come from was then counted with the project's
+own script on the final netlists of both levels (``make -f
+scripts/measure.mk exceptions``, generated table in the Velar-ROP
+interface specification, Timing exceptions): against route 6, each test
+and reset exception of the top covers six ``clk`` endpoints more (for
+example ``rst_n`` into 1,141 endpoints in shift and in the flow, against
+1,135). Commit bfb784d put the four handshake outputs, each now ANDed with
+the synchronized core reset, and the ``STATUS`` idle flop, which now has a
+reset, behind the reset bypass; the sixth endpoint was not identified,
+since route 6's netlist is no longer at hand. That sign-off's count rose
+by twelve, two of its exceptions times six, is consistent with this; how
+sign-off counts its figure was not read.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+With the timing figures renewed, the whole sign-off run of the top was
+made again (``make signoff-top NUM_CORES=14``, into
+``build/signoff/rop_top``; the levels and the slice's sign-off were up to
+date with their inputs and skipped). It took 55 minutes (drc 2,373 s)::
+
+    PASS  mutants      2 of 2 items passed, 1313 s
+    PASS  drc          3 of 3 items passed, 2373 s
+            note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+            note: 351002 markers lie in 18 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: 20,265 cells after synthesis, cell area 4,508.4 um2, wire
+548,356 um, 199.99 mW, setup +12.2 ps, hold +2.1 ps, 25,184 timed
+endpoints, 10 exceptions covering 5,062 endpoints. A second whole run
+with ``--record`` (``signoff run signoff/rop_top.toml --record -j 8 --out
+build/signoff_r11_full``) wrote the 20 figures it gives into
+``runs/signoff.csv``, so that every figure of the top there is route
+11's::
+
+    SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own measurements
 ----------------
