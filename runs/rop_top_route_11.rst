@@ -275,3 +275,50 @@ and for idle power::
     POWER PASS idle 5.52% of sustained, under 15%
 
 (``r9j`` with route 4: 5.42%, 3.64 of 67.05 mW).
+
+Release bars and ``make signoff``
+---------------------------------
+
+With every figure of the top in ``runs/signoff.csv`` from the run with
+``--record``, the release bars (``signoff run signoff/rop_top.toml
+--release -j 10 --out build/signoff_rel_top``, 56 minutes, drc 2,848 s of
+it)::
+
+    PASS  mutants      2 of 2 items passed, 1689 s
+    PASS  drc          3 of 3 items passed, 2848 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All 22 recorded figures matched, and the mutant survivors were the same
+four. Beside it, ``make signoff NUM_CORES=4`` in the same build folder
+found both levels and both sign-off runs up to date with their inputs::
+
+    build/rop_slice/final.sha256: up to date with its inputs
+    build/signoff/rop_slice.sha256: up to date with its inputs
+    build/rop_top/final.sha256: up to date with its inputs
+    build/signoff/rop_top.sha256: up to date with its inputs
+
+and ran the project's measurements on the sign-off netlists and
+parasitics of ``build/signoff``, with the figures of the section above:
+flat timing (the same table, 4 sessions read), ``Core skew within 100 ps
+at FF and SS`` (74.8 and 68.4 ps), SLVT 13.23%, the slice's outline
+(1.512, 54.0% at start, 58.5% routed), the channels, ``SCAN PASS 36
+chains, 8192 shift cycles``, ``RESET PASS 4860 checks of the control
+outputs over 400 cycles`` (on the RTL) and ``POWER PASS idle 5.52% of
+sustained, under 15%``; it ended with exit status 0. Its budget step
+derives slice budgets from this flat run with a 30 ps margin::
+
+    group              budget  top setup   top hold  slice setup   slice hold
+    quad_link          new            31         11           64           10
+    resolve_link       new            31          7           72            6
+    scan_func          new             6         16            5           15
+
+with the derived entries ``0/485`` (``quad_link``), ``-43/512``
+(``resolve_link``) and ``-2/645`` (``scan_func``). Set by hand against the
+adopted entries (integration notes, Slice abstract and constraint set:
+``q_data`` at most 478 and at least -7 ps, ``r_data`` 500 and -61 ps,
+``scan_in`` 657 and -2 ps), the scan inputs keep about -7 ps of setup on
+the slice's side and the resolve outputs about -12 ps of hold at FF, while
+every path through them passes flat (route 9: 8 and 13 ps).
