@@ -265,7 +265,7 @@ budgets to count from that later reference.
 Test
 ----
 
-.. list-table:: Scan chains (scan flush on the final netlists of route 6)
+.. list-table:: Scan chains (scan flush on the final netlists of route 11)
    :header-rows: 1
 
    * - ``scan_in`` / ``scan_out`` bits
@@ -407,10 +407,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels from a clean checkout, runs the sign-off
-of each and assembles the views in ``build/handoff``. ``make handoff-views
-TOP_VARIANT=r9j TOP_SIGNOFF=build/signoff_r9j`` assembled them from route
-9's build after its second ECO, rop_slice route 4 and their sign-off runs
-(HANDOFF PASS, 24 views, manifest on commit d6e1be7; release 1.1's on
+of each and assembles the views in ``build/handoff``. ``make
+handoff-views`` assembled them from route 11's build, rop_slice route 5
+and their sign-off runs (HANDOFF PASS, 24 views, manifest on commit
+f33e717; release 1.2's on ``r9j``, commit d6e1be7, release 1.1's on
 ``r9i``, commit c276121, and release 1.0's on ``r9e``, commit 01631e7). It
 fails when a view is missing or empty, when a GDS, the slice's abstract or
 a mode's constraints differ from the files that sign-off read, or when a

@@ -1,4 +1,4 @@
-Velar-ROP releases 1.0 to 1.2
+Velar-ROP releases 1.0 to 1.3
 =============================
 
 Release 1.0 is the first hand-off of Velar-ROP to chip integration: one
@@ -258,5 +258,92 @@ Listed misses:
   views and repaired by the ECO of commit cffd302 on the kept routed
   database, so release 1.2 too rests on no single ``make signoff`` run.
   A clean checkout of commit 71f0d9f built route 4 of the slice as such a
-  run does, and ``make signoff NUM_CORES=14`` there has begun the top on
-  route 4's views; its figures are not in yet.
+  run does, and ``make signoff NUM_CORES=14`` there began the top on
+  route 4's views (rop_top route 10), whose detailed route ended with the
+  session that ran it.
+
+Release 1.3
+-----------
+
+Release 1.3 is the first on the RTL of commit bfb784d, which mends two
+cases of the interface specification (``STATUS`` idle through the
+register refresh, and the four handshake outputs during a core reset),
+and the first whose top is signed off on slice views with OCV in their
+setup and hold arcs (Derates in the timing views, Velar-ROP integration
+notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Made on
+   * - ``rop_slice``
+     - rop_slice route 5 (second build), flow variant ``base``
+     - an empty build folder in a checkout of commit 50dcb2c, ``make
+       slice-final`` and ``make signoff-slice``
+   * - ``rop_top``
+     - rop_top route 11, flow variant ``base``
+     - the same build folder and its successors' checkouts, which change
+       no file that a flow reads: ``make top-final`` and ``make
+       signoff-top``
+
+Each level's whole sign-off run::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice has setup +11.2 ps at SS, hold +6.4 ps at FF, IR drop 0.58% and
+23.43 mW. The top has setup +12.2 ps, hold +2.1 ps, IR drop 1.28% (VDD)
+and 1.31% (VSS), so 1.86% and 1.89% for the two levels on one rail, port
+skew 25.5 ps, clock slew 46.7 ps at TT and 200.0 mW for the unit. A whole
+run of the top with ``--record`` wrote its figures into
+``runs/signoff.csv``; the slice's there are route 4's, which route 5
+equals. The release bars (``signoff run signoff/rop_slice.toml
+--release`` and ``signoff run signoff/rop_top.toml --release``, each with
+its own ``--out``)::
+
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with all 21 recorded figures of the slice and all 22 of the top
+matched.
+
+On the two levels' sign-off netlists and parasitics (run record rop_top
+route 11), flat timing passes in both modes at SS and FF (setup +11.2 ps
+at SS, hold +1.6 ps at FF; across the boundary setup +23.1 ps into the
+slices and hold +22.6 ps out of them at FF), core skew is 74.8 ps at SS
+and 68.4 ps at FF, SLVT 13.23%, the channels are plain and at most
+11.826 um wide, all 36 scan chains flush, and idle power is 5.52% of
+sustained. ``make signoff NUM_CORES=4`` in the
+build folder that built both levels found each level and each sign-off
+run up to date with its inputs, ran these measurements and ended with exit
+status 0. The four-state reset simulation runs on the
+RTL of commit bfb784d, not on the netlists, and passes its 4,860 checks.
+
+The hand-off views were gathered by ``make handoff-views`` (``TOP_VARIANT``
+``base``, the sign-off runs in ``build/signoff``) on commit f33e717
+(HANDOFF PASS, 24 views); the manifest names each file with its size and
+sha256. The top's Liberty views carry the unit's 5% OCV in their setup and
+hold arcs; the integration notes say which derates the chip adds.
+
+Listed misses:
+
+- Release 1.3 rests on the four make steps above, run one after the other
+  in one build folder, not on a single ``make signoff`` command from an
+  empty folder.
+- The tree's hold repair put in 2,515 buffers (route 9: 322), nearly all
+  on scan hops between the top's registers; why the count rose is not
+  found.
+- Flat timing in shift mode times only ungated registers, since OpenSTA
+  passes no clock through a clock gate whose test enable is held at 1;
+  sign-off times them.
+- Six mutants survive the bench (Velar-ROP verification, Mutants).
+- Against the adopted budget, two slice-side group figures are negative
+  although every path through them passes flat: the upper slices' scan
+  inputs at setup (about 7 ps) and the resolve outputs at hold at FF
+  (about 12 ps), set by hand from the budget script's derived entries
+  (run record rop_top route 11).
+- The endpoints under timing exceptions rose by twelve from route 9; the
+  project's own count explains five per exception by commit bfb784d, and
+  the sixth is not identified.

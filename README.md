@@ -32,7 +32,8 @@ the current RTL. Both levels are signed off on it:
   OCV, was built by `make top-final` on route 5 (run record rop_top route
   11). `make signoff-top` ends in SIGNOFF PASS (30 checks passed, all 22
   recorded figures within 2%): setup +12.2 ps at SS, hold +2.1 ps at FF,
-  IR drop 1.28% (VDD) and 1.31% (VSS), routing, drc and lvs clean, mutants
+  IR drop 1.28% (VDD) and 1.31% (VSS), routing and lvs clean, drc
+  without a marker in the rules it judges on the windows it drew, mutants
   28/30 and 18/20. A second whole run with `--record` wrote route 11's
   figures into `runs/signoff.csv` (SIGNOFF PASS, 29 checks, record not
   applicable).
@@ -58,7 +59,8 @@ in the verification plan and `runs/signoff.csv`, none of which the flows
 read.
 
 Release 1.3 (`doc/release.rst`) is rop_slice route 5 with rop_top route
-11, with the hand-off views gathered from their sign-off runs. Releases
+11, with the hand-off views gathered from their sign-off runs (`make
+handoff-views`, HANDOFF PASS, 24 views, manifest on commit f33e717). Releases
 1.0 to 1.2 rest on the RTL before commit bfb784d, which has the two
 faults that commit mends, and on slice views without OCV in their setup
 and hold arcs; they are superseded.
@@ -99,7 +101,8 @@ The slice figures come from `make signoff-slice` on rop_slice route 5's
 second build (run record rop_slice route 5), equal to route 4's. The top's
 figures come from `make signoff-top` on route 11 and its run with
 `--record`, whose figures stand in `runs/signoff.csv` (run record rop_top
-route 11, added in commit 50dcb2c's successors up to FIGURES_COMMIT).
+route 11; the figures in this README were written in commits 45e5e4a to
+f33e717 and their successor that adds release 1.3).
 Flat timing, core skew, SLVT share, channels, the scan flush and idle
 power are measured on the two levels' sign-off netlists and parasitics
 with the scripts of commit 50dcb2c. The four-state reset simulation runs
@@ -209,7 +212,10 @@ top's RTL change, the views with OCV and the flat-timing gate, with
 the slice's sign-off and the top's detailed route, 78 minutes, exit
 status 0; on a clean checkout of 51d7a25 (run records and README only
 since ca2dd6d) on 4 cores at low priority beside the top's detailed
-route and ECO, 61 minutes, exit status 0.
+route and ECO, 61 minutes, exit status 0; on a clean checkout of 6f0b528
+(docs and `runs/signoff.csv` only since 51d7a25) with an empty HOME, on 4
+cores at low priority beside the top's release run and `make signoff`,
+52 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
