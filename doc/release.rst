@@ -344,6 +344,3 @@ Listed misses:
   inputs at setup (about 7 ps) and the resolve outputs at hold at FF
   (about 12 ps), set by hand from the budget script's derived entries
   (run record rop_top route 11).
-- The endpoints under timing exceptions rose by twelve from route 9; the
-  project's own count explains five per exception by commit bfb784d, and
-  the sixth is not identified.

@@ -905,21 +905,22 @@ The results on route 11 are these.
 * The ``clk``-to-``clk`` endpoints under exceptions in func all start at
   ports. ``scan_en`` (4,310 at the top, 3,752 in the slice) and ``test_mode``
   (1,219 and 49) lose their own paths to the case analysis. ``rst_n`` loses
-  its paths into 1,135 registers and the four handshake outputs
-  (``frag_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``, each
-  ANDed with the synchronized reset) through the reset bypass, which
-  ``test_mode`` low disables, while the synchronized reset into the same
-  registers and outputs stays timed. ``rst_n`` into both flops of ``u_core_reset_sync``
+  its paths into 1,096 register inputs, 39 clock-gate enables and the four
+  handshake outputs (``frag_ready``, ``axi_awvalid``, ``axi_wvalid`` and
+  ``axi_bready``, each ANDed with the synchronized reset) through the reset
+  bypass, which ``test_mode`` low disables, while the synchronized reset
+  into the same endpoints stays timed. ``rst_n`` into both flops of ``u_core_reset_sync``
   falls under the reset bound and the reset hold false path.
 * In the flow's constraints ``test_mode`` is free, so the reset exceptions
-  cover ``rst_n`` into 1,141 ``clk`` endpoints (the 1,135 registers and four
-  outputs behind the bypass and both synchronizer flops), and the false path
+  cover ``rst_n`` into 1,141 ``clk`` endpoints (the 1,096 register inputs,
+  39 gate enables and four outputs behind the bypass and both synchronizer
+  flops), and the false path
   from the test pins covers 5,529 ``clk``-to-``clk`` endpoints.
 * Route 6, on the RTL before commit bfb784d, had six endpoints fewer under
   each test and reset exception. That commit put the four handshake outputs
-  and the ``STATUS`` idle flop, which now has a reset, behind the bypass;
-  the sixth endpoint was not identified, since route 6's netlist is no
-  longer at hand.
+  behind the bypass, and, since ``frag_ready`` after its AND gate also
+  feeds the fragment input's accept logic, the enables of that unit's two
+  clock gates (``u_head_gate`` and ``u_skid_gate``).
 * The paths of ``scan_en`` and ``test_mode`` themselves are timed in no mode,
   since both sign-off modes hold them and the flow cuts them. A change of
   ``scan_en`` between shift and capture is therefore not timed.
@@ -939,7 +940,8 @@ what covers them, are these.
   synchronizers as reset schemes. No proof covers the release, which rests on
   the second flop.
 * In shift and in the flow the same false path covers ``rst_n`` into the
-  1,135 ``clk`` registers and four outputs behind the bypass. It holds only while ``rst_n`` and
+  1,096 ``clk`` register inputs, 39 gate enables and four outputs behind
+  the bypass. It holds only while ``rst_n`` and
   ``ring_rst_n`` stay high through shift. An assertion in the scan flush
   simulation fails the flush if either reset or ``test_mode`` leaves its
   high level while ``scan_en`` is high, at any change or clock edge.

@@ -192,10 +192,16 @@ scripts/measure.mk exceptions``, generated table in the Velar-ROP
 interface specification, Timing exceptions): against route 6, each test
 and reset exception of the top covers six ``clk`` endpoints more (for
 example ``rst_n`` into 1,141 endpoints in shift and in the flow, against
-1,135). Commit bfb784d put the four handshake outputs, each now ANDed with
-the synchronized core reset, and the ``STATUS`` idle flop, which now has a
-reset, behind the reset bypass; the sixth endpoint was not identified,
-since route 6's netlist is no longer at hand. That sign-off's count rose
+1,135). The endpoint lists of route 11 (``endpoints.csv`` of the
+script's ``top_shift`` and ``top_flow`` sessions) name the six under the
+reset bound: the four handshake outputs, which commit bfb784d ANDs with
+the synchronized core reset, and the enables of the fragment input's two
+clock gates (``u_fragment_input/u_head_gate/u_icg/ENA`` and
+``u_skid_gate``), which that AND now reaches through ``frag_ready`` and the
+unit's accept logic. ``status_idle``, whose reset value the commit
+changed from 0 to 1, had a reset before and is no new endpoint. Under the
+reset bound ``rst_n`` reaches 1,096 register inputs, 39 gate enables, the
+four outputs and the two synchronizer flops. That sign-off's count rose
 by twelve, two of its exceptions times six, is consistent with this; how
 sign-off counts its figure was not read.
 

@@ -256,11 +256,6 @@ scan-flush reset-four-state idle-power`; `self-test` and
   nearly all on scan hops between the top's registers under clock gates
   whose clocks arrive 22 to 38 ps apart at FF; why the count rose from
   route 9 is not found (run record rop_top route 11).
-- Of the twelve endpoints that route 11 adds under the timing exceptions
-  against route 9 (5,062 against 5,050), the project's own count explains
-  five per exception by commit bfb784d (the four handshake outputs and the
-  `STATUS` idle flop behind the reset bypass); the sixth is not
-  identified.
 - No release rests on a single `make signoff` command run from an empty
   build folder: release 1.3's levels were built by its four steps (`make
   slice-final`, `make signoff-slice`, `make top-final`, `make
