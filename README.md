@@ -215,7 +215,8 @@ since ca2dd6d) on 4 cores at low priority beside the top's detailed
 route and ECO, 61 minutes, exit status 0; on a clean checkout of 6f0b528
 (docs and `runs/signoff.csv` only since 51d7a25) with an empty HOME, on 4
 cores at low priority beside the top's release run and `make signoff`,
-52 minutes, exit status 0.
+52 minutes, exit status 0; on a clean checkout of cc32b83 (release 1.3's
+records) with an empty HOME on 8 cores, 45 minutes, exit status 0.
 
 Other targets: `make bench` (the testbench on its own), `make model` (the
 Murphi models), `make slice` and `make top` (the flows through placement),
